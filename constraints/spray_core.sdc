@@ -69,16 +69,16 @@ set_max_delay 1250 -ignore_clock_latency -from [get_ports cfg_*]
 set_false_path -hold -from [get_ports cfg_*]
 
 # Reset
-# rst_n is asserted asynchronously and released through a synchronizer, so it gets the same bound.
-set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
+# rst_n and rst_raw_n are asserted asynchronously and released through synchronizers, so they get the same bound.
+set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n rst_raw_n}]
+set_false_path -hold -from [get_ports {rst_n rst_raw_n}]
 
 # Scan chain segment
-# With shift enable low the chain carries no data, but the flops' scan inputs stay timed. We bound the segment ends to one
-# core period without hold checks, and time them in shift. Until scan flops are swapped in, scan_in is unread and
-# scan_out tied low, with nothing to bound.
+# With shift enable low the chain carries no data, but the flops' scan inputs stay timed. scan_in gets the budget of the
+# top's registers, so that hold is repaired on the first flop of each chain, which shift needs. scan_out is bounded to one
+# core period and timed in shift. Until scan flops are swapped in, scan_in is unread and scan_out tied low.
 if {[llength [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*"]]} {
-  set_max_delay 1250 -ignore_clock_latency -from [get_ports scan_in[*]]
-  set_false_path -hold -from [get_ports scan_in[*]]
+  set_input_delay {*}$core -max 625 [get_ports scan_in[*]]
+  set_input_delay {*}$core -min 0 [get_ports scan_in[*]]
   set_max_delay 1250 -ignore_clock_latency -to [get_ports scan_out[*]]
 }

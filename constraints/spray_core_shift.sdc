@@ -59,6 +59,6 @@ set_max_delay 1250 -ignore_clock_latency -from [get_ports cfg_*]
 set_false_path -hold -from [get_ports cfg_*]
 
 # Reset
-# rst_n is asserted asynchronously and released through a synchronizer, so it gets the same bound.
-set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
+# rst_n and rst_raw_n are asserted asynchronously and released through synchronizers, so they get the same bound.
+set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n rst_raw_n}]
+set_false_path -hold -from [get_ports {rst_n rst_raw_n}]

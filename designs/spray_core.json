@@ -31,6 +31,13 @@
     "active": "low",
     "sync": false
   },
+  "more_resets": [
+    {
+      "port": "rst_raw_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "hiiumaa_tb",
     "files": [

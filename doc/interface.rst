@@ -589,7 +589,7 @@ reset input. Every synchronous register is cleared later, while the PLL
 relocks (core) or during the two-cycle release (register port).
 
 After ``core_rst_n`` rises, the PLL locks within 2 us of ``ref_clk``. The
-core leaves reset two ``core_clk`` cycles after lock, clears every cost and
+core leaves reset four ``core_clk`` cycles after lock, clears every cost and
 chunk bitmap row in 128 cycles, and then waits until the register block has
 sent the configuration. Only then do ``cmd_ready`` and ``ack_ready`` rise and
 ``STATUS[4]`` set. Commands, acknowledgments and link-load words in flight at

@@ -70,7 +70,7 @@ Partition ports
 Besides the ``cmd_``, ``chk_``, ``ack_`` and ``ll_`` interfaces, which it
 takes unchanged from the top, ``spray_core`` has the ports below. Every
 partition port is registered inside the partition, except ``clk``,
-``rst_n`` and the scan ports. The ``cfg_`` inputs are held values from the
+``rst_n``, ``rst_raw_n`` and the scan ports. The ``cfg_`` inputs are held values from the
 ``reg_clk`` domain, qualified by ``cfg_toggle``.
 
 .. list-table::
@@ -89,6 +89,11 @@ partition port is registered inside the partition, except ``clk``,
      - in
      - asynchronous core reset, low while ``core_rst_n`` is low or the PLL
        is unlocked outside test mode
+   * - ``rst_raw_n``
+     - 1
+     - in
+     - ``core_rst_n`` itself, so that the partition's reset is asserted
+       even where the PLL had already lost lock
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - 1, 8, 8
      - in, in, out
@@ -277,7 +282,13 @@ Resets
 ``core_rst_n`` is asserted asynchronously and released through a
 synchronizer in the core domain. The core reset also stays asserted while the
 PLL is unlocked, except in test mode, where it follows ``core_rst_n`` alone so
-that capture cycles act on the logic. The PLL's reset is the OR of the
+that capture cycles act on the logic. At the top and in the partition,
+``core_rst_n`` alone and the lock-qualified reset each clear a synchronizer,
+and the logic's reset is the AND of the two outputs. A fall of ``core_rst_n``
+thus reaches every register even where lock was already low and the
+lock-qualified reset did not change. At the top, the lock-qualified reset is
+taken from the port synchronizer's output, so it stays low for two edges after
+the clock starts. Both levels leave reset four ``core_clk`` edges after lock. The PLL's reset is the OR of the
 asynchronous core reset, ``PLL_CONTROL[0]`` and ``scan_mode``. ``reg_rst_n``
 resets the register port and configuration and leaves the PLL control alone.
 

@@ -15,6 +15,7 @@ module clock_reset (
   output logic       core_clk_east,
   output logic       core_reset_n,
   output logic       core_sync_rst_n,
+  output logic       core_running,
   output logic       port_enable,
   output logic       reg_sync_rst_n,
   output logic       reg_port_enable,
@@ -23,6 +24,7 @@ module clock_reset (
 
   logic pll_reset;
   logic pll_clk;
+  logic core_port_rst_n;
 
   // PLL
   // Scan mode holds the PLL in reset, so shifting through PLL_CONTROL and PLL_DIV never disturbs it.
@@ -63,14 +65,26 @@ module clock_reset (
   );
 
   // Core reset
-  // Lock is ignored in scan mode, where the PLL is held in reset, so capture cycles act on the logic.
-  assign core_reset_n = core_rst_n & (pll_lock | scan_mode);
+  // The port reset has a synchronizer of its own, which clears on every fall of core_rst_n even
+  // where lock is already low. It holds the core reset until the PLL clock has run two edges,
+  // and the port half of core_sync_rst_n is low before the first edge. Loss of lock reaches the
+  // core through the second synchronizer. Lock is ignored in scan mode, where the PLL is held in
+  // reset, so capture cycles act on the logic.
+  reset_sync u_core_port_reset_sync (
+    .clk       (core_clk),
+    .rst_n_in  (core_rst_n),
+    .rst_n_out (core_port_rst_n)
+  );
+
+  assign core_reset_n = core_port_rst_n & (pll_lock | scan_mode);
 
   reset_sync u_core_reset_sync (
     .clk       (core_clk),
     .rst_n_in  (core_reset_n),
-    .rst_n_out (core_sync_rst_n)
+    .rst_n_out (core_running)
   );
+
+  assign core_sync_rst_n = core_port_rst_n & core_running;
 
   // Completion port enable
   // It clears as soon as the reset asserts, because the core clock is stopped while the PLL is

@@ -63,6 +63,7 @@ module hiiumaa
   logic [5:0]                            pll_div;
   logic                                  core_reset_n;
   logic                                  core_sync_rst_n;
+  logic                                  core_running;
   logic                                  port_enable;
   logic                                  reg_sync_rst_n;
   logic                                  reg_port_enable;
@@ -149,6 +150,7 @@ module hiiumaa
     .core_clk_east     (core_clk_east),
     .core_reset_n      (core_reset_n),
     .core_sync_rst_n   (core_sync_rst_n),
+    .core_running      (core_running),
     .port_enable       (port_enable),
     .reg_sync_rst_n    (reg_sync_rst_n),
     .reg_port_enable   (reg_port_enable),
@@ -171,7 +173,7 @@ module hiiumaa
     .pll_hold         (pll_hold),
     .pll_div          (pll_div),
     .pll_lock         (pll_lock),
-    .core_running     (core_sync_rst_n),
+    .core_running     (core_running),
     .core_ready       (core_ready),
     .cfg_bias         (cfg_bias),
     .cfg_age_interval (cfg_age_interval),
@@ -187,6 +189,7 @@ module hiiumaa
   spray_core u_spray (
     .clk              (core_clk),
     .rst_n            (core_reset_n),
+    .rst_raw_n        (core_rst_n),
     .scan_en          (scan_en),
     .scan_in          (scan_in),
     .scan_out         (spray_scan_out),

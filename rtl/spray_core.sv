@@ -9,6 +9,7 @@ module spray_core
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic rst_raw_n,
 
   input  logic cmd_valid,
   output logic cmd_ready,
@@ -57,6 +58,8 @@ module spray_core
   localparam int ROW_BITS = $clog2(COST_ROWS);
 
   logic reset_n;
+  logic lock_reset_n;
+  logic raw_reset_n;
   logic reset;
   logic command_port_enable;
   logic ack_port_enable;
@@ -128,11 +131,22 @@ module spray_core
   logic ack_clk;
 
   // Reset release
+  // rst_n also falls on loss of lock, while rst_raw_n is the port reset alone and always falls
+  // when the core reset is applied. Each has its own synchronizer, so the logic's reset is low
+  // before the first clock edge even where lock was already low as the port reset fell.
   reset_sync u_reset_sync (
     .clk(clk),
     .rst_n_in(rst_n),
-    .rst_n_out(reset_n)
+    .rst_n_out(lock_reset_n)
   );
+
+  reset_sync u_raw_reset_sync (
+    .clk(clk),
+    .rst_n_in(rst_raw_n),
+    .rst_n_out(raw_reset_n)
+  );
+
+  assign reset_n = lock_reset_n & raw_reset_n;
 
   assign reset = !reset_n;
 

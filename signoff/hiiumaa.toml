@@ -67,8 +67,8 @@ lib = { slow = "build/spray_core/abstract/spray_core_ss.lib", typical = "build/s
 [[crossing]]
 scheme = "other"
 from = ["core_rst_n", "u_clock_reset.u_pll.lock"]
-to = ["u_spray.rst_n"]
-reason = "the partition releases its own reset through a synchronizer, which its own sign-off checks"
+to = ["u_spray.rst_n", "u_spray.rst_raw_n"]
+reason = "the partition releases its own resets through synchronizers, which its own sign-off checks"
 
 [[crossing]]
 scheme = "other"

@@ -82,9 +82,9 @@ model = ["macros/pll800/pll800.v"]
 # Crossings
 [[crossing]]
 scheme = "reset"
-from = ["rst_n"]
+from = ["rst_n", "rst_raw_n"]
 modes = ["func"]
-reason = "the raw core reset clears the reset and toggle synchronizers and the port enables, and is released through the reset synchronizer"
+reason = "the core reset clears the reset and toggle synchronizers, and the lock-qualified one the port enables; both are released through the reset synchronizers"
 
 [[crossing]]
 scheme = "synchroniser"

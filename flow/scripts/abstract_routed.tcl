@@ -21,3 +21,13 @@ if { $corner == "ss" } {
   write_abstract_lef -bloat_occupied_layers $abstract/$level.lef
 }
 report_clock_latency -digits 1
+
+# Mean register latency behind the clock pin
+# The top's tree is balanced against the partition's pin plus this figure.
+set ::clock_tree_built 1
+source /opt/signoff/sdc.tcl
+lassign [::clock_arrival::measure core_clk] name pins means
+set latency [open $abstract/${level}_${corner}_latency.txt w]
+puts $latency [format "%.1f" [expr { 1e12 * [lindex [dict values $means] 0] }]]
+close $latency
+puts "core_clk mean register latency at $corner: [format %.1f [expr { 1e12 * [lindex [dict values $means] 0] }]] ps"

@@ -124,9 +124,12 @@ foreach clock [all_clocks] {
 # Tree
 # BUFx12 throughout, with the wires estimated on M5 (set by constraints.tcl).
 # Non-default rules stay off, since repair_timing on a tree with them stops
-# with ODB-0445.
+# with ODB-0445. Leaf clusters are kept to 12 registers within 30 um: the
+# stock clusters of up to 18 registers over long wires gave 70 ps of slew at
+# the typical corner, where the limit is 60.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
-  -sink_clustering_enable -repair_clock_nets -apply_ndr none
+  -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 30 \
+  -repair_clock_nets -apply_ndr none
 
 foreach entry $root_ports {
   lassign $entry port iterm net
@@ -211,6 +214,59 @@ set ::clock_tree_built 1
 estimate_parasitics -placement
 source $::env(PROJECT_DIR)/flow/scripts/constraints.tcl
 estimate_parasitics -placement
+
+# Balance against the partition
+# The partition's registers sit their mean latency behind its clock pin, which
+# hangs on the root net. BUFx12 stages at the root of our own tree delay our
+# registers until they are clocked 20 ps after the partition's at the fast
+# corner, so that hold holds at the partition's inputs that come straight from
+# our ports, which keep no buffers.
+set balance_file [file dirname $::env(BUILD_DIR)]/spray_core/abstract/spray_core_ff_latency.txt
+if { [llength $block_pins] > 0 } {
+  if { ![file exists $balance_file] } {
+    error "the partition's fast-corner latency $balance_file is missing: write its routed views first"
+  }
+  set file [open $balance_file]
+  set partition_latency [string trim [read $file]]
+  close $file
+  lassign [lindex $block_pins 0] block_pin root_name
+  set block_pin_name [[$block_pin getInst] getName]/[[$block_pin getMTerm] getName]
+  set root_driver {}
+  foreach iterm [[$block findNet $root_name] getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set root_driver [$iterm getInst]
+    }
+  }
+  lassign [$root_driver getLocation] root_x root_y
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
+  for { set stage 0 } { $stage <= 12 } { incr stage } {
+    lassign [::clock_arrival::measure core_clk] name pins means
+    set vertex [lindex [[sta::find_pin $block_pin_name] vertices] 0]
+    set pin_latency [expr { 1e12 * [dict get [::clock_arrival::at_vertex $vertex rise] core_clk ff] }]
+    set top_latency [expr { 1e12 * [dict get $means ff] }]
+    set short [expr { $pin_latency + $partition_latency + 20.0 - $top_latency }]
+    puts [format "Balance stage %d: partition pin %.1f ps + %.1f ps, our registers %.1f ps, %.1f ps short" \
+      $stage $pin_latency $partition_latency $top_latency $short]
+    if { $short < 10.0 } {
+      break
+    }
+    if { $stage == 12 } {
+      error "the root chain reached 12 stages and is still $short ps short"
+    }
+    set loads {}
+    foreach pin [get_pins -of_objects [get_nets $root_name] -filter "direction == input"] {
+      if { [get_full_name $pin] != $block_pin_name } {
+        lappend loads $pin
+      }
+    }
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_nets $root_name] -load_pins $loads \
+      -location [list [expr { double($root_x) / $units }] [expr { double($root_y) / $units }]] \
+      -buffer_name clock_balance_$stage -net_name clock_balance_net_$stage
+    estimate_parasitics -placement
+  }
+  source $::env(PROJECT_DIR)/flow/scripts/constraints.tcl
+  estimate_parasitics -placement
+}
 report_stage 6_cts_tree
 
 # Timing repair
@@ -218,7 +274,7 @@ report_stage 6_cts_tree
 # 50 ps of hold. The margin covers the few ps that flat timing loses inside a
 # block.
 source $::env(PROJECT_DIR)/flow/scripts/partition_nets.tcl
-repair_design
+repair_design -slew_margin 15 -cap_margin 10
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 10 -max_buffer_percent 50

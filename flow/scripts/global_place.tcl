@@ -62,8 +62,10 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     }
   }
 }
+# remove_buffers strips every buffer of the design when given a single list
+# argument, so the names go in one by one.
 if { [llength $direct_buffers] > 0 } {
-  remove_buffers [lsort -unique $direct_buffers]
+  remove_buffers {*}[lsort -unique $direct_buffers]
 }
 
 # A tie cell for every tied pin

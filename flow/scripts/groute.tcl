@@ -32,7 +32,9 @@ source $::env(PROJECT_DIR)/flow/scripts/partition_nets.tcl
 
 # Repair on routed parasitics
 # Setup is repaired with 10 ps to spare, which detailed routing usually keeps.
-repair_design
+# Slew gets 15% to spare, since long nets came out of detailed routing up to
+# 23% over their global-route estimate.
+repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 10 -max_buffer_percent 50
 global_route -start_incremental

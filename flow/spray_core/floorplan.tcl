@@ -63,7 +63,7 @@ place_edge_pins $east east M4 $top $above_banks
 
 set west [concat [ports_by_prefix ctx_] [ports_by_prefix id_] [ports_by_prefix trk_]]
 place_edge_pins $west west M4 $top $above_banks
-set west_low [concat [ports_by_prefix {cfg_ st_}] [ports_by_prefix {rst_n scan_}]]
+set west_low [concat [ports_by_prefix {cfg_ st_}] [ports_by_prefix {rst_ scan_}]]
 place_edge_pins $west_low west M6 [expr { $above_banks - 3.0 }] 2.0
 
 set clock_x [expr { $margin + $bank_width + $channel / 2 }]

@@ -56,7 +56,7 @@ if { $level == "hiiumaa" } {
   set pin_sides {
     cmd_ north
     chk_ east ack_ east ll_ east
-    trk_ west id_ west ctx_ west cfg_ west st_ west rst_n west scan_ west
+    trk_ west id_ west ctx_ west cfg_ west st_ west rst_ west scan_ west
     clk south
   }
   set utilization_target 58.0

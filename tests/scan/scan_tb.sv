@@ -58,6 +58,7 @@ module scan_tb;
   spray_core dut (
     .clk              (scan_clk),
     .rst_n            (reset_n),
+    .rst_raw_n        (reset_n),
     .cmd_valid        (1'b0),
     .cmd_ready        (),
     .cmd_data         ('0),
