@@ -160,6 +160,22 @@ ci-flow: check-floorplan-spray_core
 ci:
 	bash tests/ci.sh
 
+# Full sign-off
+# Both levels to GDS and the partition's routed views, then the sign-off
+# command at the partition and at the top, which needs the partition's run,
+# and our own target checks. Every step runs, and the target fails if any did.
+.PHONY: signoff
+signoff:
+	$(MAKE) gds-hiiumaa views-spray_core
+	status=0; \
+	signoff run signoff/spray_core.toml -j 6 --out $(BUILD)/signoff/spray_core || status=1; \
+	signoff run signoff/hiiumaa.toml -j 6 --out $(BUILD)/signoff/hiiumaa || status=1; \
+	$(MAKE) check-targets || status=1; \
+	exit $$status
+
+# Target checks that the sign-off command does not make
+-include tests/targets/targets.mk
+
 # Four-state reset check
 # The negative run leaves the reset epoch unknown, as it is at power-up, and
 # must fail.

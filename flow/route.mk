@@ -7,6 +7,10 @@ PLACED_ODB ?= 5_stitch.odb
 # Setup is repaired at the slow corner, hold at both.
 REPAIR_CORNERS := ss ff
 
+# Both levels go from detailed routing straight to the final stage.
+ROUTED_ODB_spray_core := 7_route.odb
+ROUTED_ODB_hiiumaa := 7_route.odb
+
 # Sites kept free beside each cell when repair cells are legalized. The top
 # takes several thousand hold buffers and legalizes them without padding.
 PLACE_PADDING_spray_core := 1
@@ -20,7 +24,7 @@ $(BUILD)/$(1)/stamps/cts.sha: STAMP_INPUTS = $(call VIEWS,$(1)) flow/scripts/cts
 $(BUILD)/$(1)/stamps/groute.sha: STAMP_INPUTS = $(call VIEWS,$(1)) flow/scripts/groute.tcl flow/scripts/partition_nets.tcl \
   flow/scripts/constraints.tcl flow/scripts/stage_report.tcl $(SDC_$(1))
 $(BUILD)/$(1)/stamps/route.sha: STAMP_INPUTS = $(call VIEWS,$(1)) flow/scripts/route.tcl
-$(BUILD)/$(1)/stamps/final.sha: STAMP_INPUTS = $(call VIEWS,$(1)) flow/scripts/final.tcl \
+$(BUILD)/$(1)/stamps/final.sha: STAMP_INPUTS = $(call VIEWS,$(1)) flow/scripts/final.tcl flow/scripts/final_swaps.tcl \
   flow/scripts/constraints.tcl flow/scripts/stage_report.tcl $(SDC_$(1))
 
 $(BUILD)/$(1)/6_cts.odb: $(BUILD)/$(1)/$(PLACED_ODB) $(BUILD)/$(1)/stamps/cts.sha
@@ -32,8 +36,10 @@ $(BUILD)/$(1)/7_1_groute.odb: $(BUILD)/$(1)/6_cts.odb $(BUILD)/$(1)/stamps/grout
 $(BUILD)/$(1)/7_route.odb: $(BUILD)/$(1)/7_1_groute.odb $(BUILD)/$(1)/stamps/route.sha
 	$$(call route_stage,$(1),route)
 
-$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def &: $(BUILD)/$(1)/7_route.odb $(BUILD)/$(1)/stamps/final.sha
+$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def &: $(BUILD)/$(1)/$(ROUTED_ODB_$(1)) $(BUILD)/$(1)/stamps/final.sha
 	$$(call route_stage,$(1),final)
+	BUILD_DIR=$(PROJECT_DIR)/$(BUILD)/$(1) $(OPENROAD) $(PROJECT_DIR)/flow/scripts/final_swaps.tcl 2>&1 | \
+	  tee $(BUILD)/$(1)/logs/final_swaps.log
 
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def $(BUILD)/$(1)/stamps/final.sha
 	$$(call stream,$(1))
@@ -54,6 +60,7 @@ define route_stage
 	@mkdir -p $(BUILD)/$(1)/logs
 	LEVEL=$(1) BUILD_DIR=$(PROJECT_DIR)/$(BUILD)/$(1) CORNERS="$(REPAIR_CORNERS)" \
 	SDC_FILE=$(PROJECT_DIR)/$(SDC_$(1)) PLACED_ODB=$(PLACED_ODB) PLACE_PADDING=$(PLACE_PADDING_$(1)) \
+	ROUTED_ODB=$(ROUTED_ODB_$(1)) \
 	  /usr/bin/time -f "ELAPSED $(2) %e s, %M kB" \
 	  $(OPENROAD) $(PROJECT_DIR)/flow/scripts/$(2).tcl 2>&1 | tee $(BUILD)/$(1)/logs/$(2).log
 endef
@@ -97,11 +104,16 @@ define routed_view
 	  $(OPENROAD) $(PROJECT_DIR)/flow/scripts/abstract_routed.tcl 2>&1 | tee $(BUILD)/spray_core/logs/abstract_routed_$(1).log
 endef
 
-.PHONY: views-spray_core
-views-spray_core: $(BUILD)/spray_core/final.odb $(BUILD)/spray_core/stamps/abstract_routed.sha
+# The fast view is written last, so its latency figure stands for all three.
+$(ABSTRACT)/spray_core_ff_latency.txt: $(BUILD)/spray_core/final.odb $(BUILD)/spray_core/stamps/abstract_routed.sha
 	$(call routed_view,ss)
 	$(call routed_view,tt)
 	$(call routed_view,ff)
+
+.PHONY: views-spray_core
+views-spray_core: $(ABSTRACT)/spray_core_ff_latency.txt
+
+$(BUILD)/hiiumaa/6_cts.odb: $(ABSTRACT)/spray_core_ff_latency.txt
 
 .PHONY: route-all
 route-all: gds-spray_core views-spray_core gds-hiiumaa

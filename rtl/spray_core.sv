@@ -152,12 +152,14 @@ module spray_core
 
   // Port enables
   // These are cleared by the raw reset so that the handshake outputs fall
-  // even while the PLL is unlocked and no clock edge comes.
+  // even while the PLL is unlocked and no clock edge comes. They follow the
+  // lock-qualified synchronizer, which is always released last, and so stay
+  // a stage of its chain.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       command_port_enable <= 1'b0;
     end else begin
-      command_port_enable <= reset_n;
+      command_port_enable <= lock_reset_n;
     end
   end
 
@@ -165,7 +167,7 @@ module spray_core
     if (!rst_n) begin
       ack_port_enable <= 1'b0;
     end else begin
-      ack_port_enable <= reset_n;
+      ack_port_enable <= lock_reset_n;
     end
   end
 
@@ -173,7 +175,7 @@ module spray_core
     if (!rst_n) begin
       chunk_port_enable <= 1'b0;
     end else begin
-      chunk_port_enable <= reset_n;
+      chunk_port_enable <= lock_reset_n;
     end
   end
 

@@ -72,3 +72,12 @@ its own record beside this file.
      - 0
      - 0
      - 7,357
+   * - route-2
+     - spray_core
+     - final, extracted
+     - +39
+     - 0
+     - +1.3
+     - 0
+     - 0
+     - 3,926

@@ -43,9 +43,10 @@ name = ["ll_*"]
 modes = ["func"]
 input_ns = [0.0, 0.500]
 
-# Ports toward the top's registers take half the period each way.
+# Ports toward the top's registers take half the period each way. The scan
+# inputs are timed so in both modes, so that the flow repairs their hold.
 [[timing.port]]
-name = ["trk_*", "id_*", "ctx_*", "st_*"]
+name = ["trk_*", "id_*", "ctx_*", "st_*", "scan_in*"]
 modes = ["func"]
 input_pct = [0, 50]
 output_pct = [0, 50]

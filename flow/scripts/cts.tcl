@@ -186,12 +186,38 @@ proc nearest_leaf { root x y } {
   return $best
 }
 
+# A memory's two clock pins add 50 fF, which on a leaf net beside its
+# registers gave 74 ps of slew at the typical corner (limit 60). Each memory
+# therefore gets a BUFx12 of its own on the net that feeds its nearest leaf
+# buffer, so it is clocked at the depth of the leaf's registers.
+set memory_leaves {}
 foreach entry $memory_pins {
   lassign $entry iterm net_name
   lassign [$iterm getAvgXY] found x y
   set best [nearest_leaf [$block findNet $net_name] $x $y]
-  $iterm connect $best
-  puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName]"
+  set parent $best
+  foreach driver [$best getITerms] {
+    if { [$driver isOutputSignal] && [[$driver getInst] findITerm A] != "NULL" } {
+      set parent [[[$driver getInst] findITerm A] getNet]
+    }
+  }
+  $iterm connect $parent
+  dict lappend memory_leaves [[$iterm getInst] getName] [list $parent $x $y \
+    [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+  puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$parent getName]"
+}
+set units [[ord::get_db_tech] getDbUnitsPerMicron]
+set memory_index 0
+dict for {memory entries} $memory_leaves {
+  lassign [lindex $entries 0] parent x y
+  set loads {}
+  foreach entry $entries {
+    lappend loads [lindex $entry 3]
+  }
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_nets -of_objects [lindex $loads 0]] -load_pins $loads \
+    -location [list [expr { double($x) / $units }] [expr { double($y) / $units }]] \
+    -buffer_name memory_clock_buffer_$memory_index -net_name memory_clock_$memory_index
+  incr memory_index
 }
 
 foreach entry $block_pins {
@@ -218,13 +244,15 @@ estimate_parasitics -placement
 # Balance against the partition
 # The partition's registers sit their mean latency behind its clock pin, which
 # hangs on the root net. BUFx12 stages at the root of our own tree delay our
-# registers until they are clocked 20 ps after the partition's at the fast
-# corner, so that hold holds at the partition's inputs that come straight from
-# our ports, which keep no buffers.
-set balance_file [file dirname $::env(BUILD_DIR)]/spray_core/abstract/spray_core_ff_latency.txt
+# registers until they are clocked as late as the partition's at the slow
+# corner, within 10 ps. The stages gain twice as much at the slow corner as at
+# the fast one, so balancing at the fast corner put our registers 210 ps late
+# at the slow one, and the ports that pass straight into the partition missed
+# setup. The partition takes those inputs 80 ps early for hold instead.
+set balance_file [file dirname $::env(BUILD_DIR)]/spray_core/abstract/spray_core_ss_latency.txt
 if { [llength $block_pins] > 0 } {
   if { ![file exists $balance_file] } {
-    error "the partition's fast-corner latency $balance_file is missing: write its routed views first"
+    error "the partition's slow-corner latency $balance_file is missing: write its routed views first"
   }
   set file [open $balance_file]
   set partition_latency [string trim [read $file]]
@@ -242,9 +270,9 @@ if { [llength $block_pins] > 0 } {
   for { set stage 0 } { $stage <= 12 } { incr stage } {
     lassign [::clock_arrival::measure core_clk] name pins means
     set vertex [lindex [[sta::find_pin $block_pin_name] vertices] 0]
-    set pin_latency [expr { 1e12 * [dict get [::clock_arrival::at_vertex $vertex rise] core_clk ff] }]
-    set top_latency [expr { 1e12 * [dict get $means ff] }]
-    set short [expr { $pin_latency + $partition_latency + 20.0 - $top_latency }]
+    set pin_latency [expr { 1e12 * [dict get [::clock_arrival::at_vertex $vertex rise] core_clk ss] }]
+    set top_latency [expr { 1e12 * [dict get $means ss] }]
+    set short [expr { $pin_latency + $partition_latency - $top_latency }]
     puts [format "Balance stage %d: partition pin %.1f ps + %.1f ps, our registers %.1f ps, %.1f ps short" \
       $stage $pin_latency $partition_latency $top_latency $short]
     if { $short < 10.0 } {
@@ -254,12 +282,13 @@ if { [llength $block_pins] > 0 } {
       error "the root chain reached 12 stages and is still $short ps short"
     }
     set loads {}
-    foreach pin [get_pins -of_objects [get_nets $root_name] -filter "direction == input"] {
+    set root_net [get_nets -of_objects [sta::find_pin $block_pin_name]]
+    foreach pin [get_pins -of_objects $root_net -filter "direction == input"] {
       if { [get_full_name $pin] != $block_pin_name } {
         lappend loads $pin
       }
     }
-    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_nets $root_name] -load_pins $loads \
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net $root_net -load_pins $loads \
       -location [list [expr { double($root_x) / $units }] [expr { double($root_y) / $units }]] \
       -buffer_name clock_balance_$stage -net_name clock_balance_net_$stage
     estimate_parasitics -placement

@@ -1,7 +1,7 @@
 # Final stage: filler, final database and DEF, and timing on extracted parasitics
 
 source $::env(PROJECT_DIR)/flow/scripts/libraries.tcl
-read_db $::env(BUILD_DIR)/7_route.odb
+read_db $::env(BUILD_DIR)/$::env(ROUTED_ODB)
 source $::env(PROJECT_DIR)/flow/scripts/stage_report.tcl
 set_thread_count 4
 
@@ -28,3 +28,65 @@ foreach corner $corners {
 set ::clock_tree_built 1
 source $::env(PROJECT_DIR)/flow/scripts/constraints.tcl
 report_stage final
+
+# Hold by threshold swap
+# A cell on a path that still misses hold at the fast corner goes to the next
+# slower threshold (SLVT to LVT to RVT). The footprints are equal, so wires
+# and parasitics stay valid. Its setup slack must keep 50 ps. Extraction has
+# dropped the router's patches from this session's database, so the swaps
+# are listed here and applied to the written database by final_swaps.tcl.
+set fast [lindex $corners end]
+set slow [lindex $corners 0]
+set swaps 0
+set swap_list {}
+for { set round 0 } { $round < 20 } { incr round } {
+  set paths [find_timing_paths -path_delay min -scenes $fast -group_path_count 50 -endpoint_path_count 1 -slack_max 0]
+  if { [llength $paths] == 0 } {
+    break
+  }
+  set changed 0
+  foreach path $paths {
+    foreach point [lreverse [get_property $path points]] {
+      set pin [get_property $point pin]
+      if { [get_property $pin direction] != "output" } {
+        continue
+      }
+      set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+      if { $inst == "NULL" } {
+        continue
+      }
+      set name [[$inst getMaster] getName]
+      if { ![regexp {^(.*_ASAP7_75t_)(SL|L)$} $name -> stem flavour] || [string match SDF* $name] || [string match DFF* $name] } {
+        continue
+      }
+      set slower [expr { $flavour == "SL" ? "L" : "R" }]
+      set master [[ord::get_db] findMaster $stem$slower]
+      if { $master == "NULL" } {
+        continue
+      }
+      set setup [sta::worst_slack_scene [sta::find_scene $slow] max]
+      $inst swapMaster $master
+      if { [sta::worst_slack_scene [sta::find_scene $slow] max] < 50e-12 && [sta::worst_slack_scene [sta::find_scene $slow] max] < $setup } {
+        $inst swapMaster [[ord::get_db] findMaster $name]
+        continue
+      }
+      puts "Hold swap: [$inst getName] $name to $stem$slower"
+      lappend swap_list [list [$inst getName] $stem$slower]
+      incr swaps
+      set changed 1
+      break
+    }
+  }
+  if { !$changed } {
+    break
+  }
+}
+puts "Hold swaps: $swaps"
+set file [open $::env(BUILD_DIR)/final_swaps.txt w]
+foreach swap $swap_list {
+  puts $file $swap
+}
+close $file
+if { $swaps > 0 } {
+  report_stage final
+}

@@ -65,22 +65,49 @@ foreach inst [$block getInsts] {
 puts "Scan flops: [llength $flops], of them $register_domain on reg_clk"
 
 # Constant drivers of scan_out
+# Each chain ends at the port's buffer, or at the port where it has none. The
+# tie cell behind it goes, with any buffer between.
+proc remove_constant { net name } {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [regexp {^BUF} [[$inst getMaster] getName]] && [$iterm isOutputSignal] } {
+      set input [[$inst findITerm A] getNet]
+      odb::dbInst_destroy $inst
+      remove_constant $input $name
+    } elseif { [regexp {^TIE} [[$inst getMaster] getName]] } {
+      odb::dbInst_destroy $inst
+    } elseif { [$iterm isOutputSignal] } {
+      error "$name is driven by [$inst getName], not a tie cell"
+    }
+  }
+  if { [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0 } {
+    odb::dbNet_destroy $net
+  }
+}
+
 foreach bterm [$block getBTerms] {
-  if { ![string match scan_out* [$bterm getName]] } {
+  if { ![regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> index] } {
     continue
   }
   set net [$bterm getNet]
   if { $net == "NULL" } {
     continue
   }
+  set chain_end($index) $bterm
   foreach iterm [$net getITerms] {
-    if { ![regexp {^TIE} [[[$iterm getInst] getMaster] getName]] } {
-      error "[$bterm getName] is driven by [[$iterm getInst] getName], not a tie cell"
+    set inst [$iterm getInst]
+    if { [$iterm isOutputSignal] && [regexp {^BUF} [[$inst getMaster] getName]] } {
+      set input [$inst findITerm A]
+      set chain_end($index) $input
+      set net [$input getNet]
+      $input disconnect
+      break
     }
-    odb::dbInst_destroy [$iterm getInst]
   }
-  $bterm disconnect
-  odb::dbNet_destroy $net
+  if { $chain_end($index) == $bterm } {
+    $bterm disconnect
+  }
+  remove_constant $net [$bterm getName]
 }
 
 # Partition scan inputs
@@ -111,6 +138,11 @@ if { $partition != "NULL" } {
     }
     if { [[$iterm getNet] getName] != "scan_in\[$i\]" } {
       error "u_spray/scan_in\[$i\] does not come from the port scan_in\[$i\]"
+    }
+    # The port's own buffer stays, and the chain starts at its output.
+    if { [llength $buffers] > 0 } {
+      set chain_start($i) [[[lindex $buffers end] findITerm Y] getNet]
+      set buffers [lrange $buffers 0 end-1]
     }
     $pin disconnect
     foreach buffer $buffers {
@@ -222,7 +254,11 @@ proc stitch { net flops } {
 set chain_file [open $::env(BUILD_DIR)/scan_chains.txt w]
 puts $chain_file "# chain order instance"
 for { set i 0 } { $i < $chain_count } { incr i } {
-  set net [[$block findBTerm scan_in\[$i\]] getNet]
+  if { [info exists chain_start($i)] } {
+    set net $chain_start($i)
+  } else {
+    set net [[$block findBTerm scan_in\[$i\]] getNet]
+  }
   set net [stitch $net $chains($i,south)]
   set members $chains($i,south)
   if { $partition != "NULL" } {
@@ -232,7 +268,7 @@ for { set i 0 } { $i < $chain_count } { incr i } {
   }
   set net [stitch $net $chains($i,north)]
   lappend members {*}$chains($i,north)
-  [$block findBTerm scan_out\[$i\]] connect $net
+  $chain_end($i) connect $net
 
   set order 0
   foreach member $members {

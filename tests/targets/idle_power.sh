@@ -1,0 +1,162 @@
+#!/usr/bin/env bash
+# Idle against full-load standard-cell power of the final netlist at TT
+
+check=idle-power
+source "$(dirname "$0")/common.sh" "$@"
+
+# Inputs
+top_netlist=${TOP_NETLIST:-build/hiiumaa/final.v}
+partition_netlist=${PARTITION_NETLIST:-build/spray_core/final.v}
+top_spef=${TOP_SPEF:-build/hiiumaa/final.spef}
+partition_spef=${PARTITION_SPEF:-build/spray_core/final.spef}
+sdc=${SDC:-constraints/hiiumaa.sdc}
+limit_pct=${IDLE_LIMIT_PCT:-15}
+for tool in verilator yosys sta perl; do
+  command -v $tool > /dev/null || fail "$tool not found"
+done
+for file in "$top_netlist" "$partition_netlist" "$top_spef" "$partition_spef" "$sdc" tb/hiiumaa_tb.sv \
+    model/hiiumaa_model.sv macros/pll800/pll800.v macros/sram/fakeregfile_128x64.v macros/sram/fakeram7_256x32.v \
+    macros/cells/ICGx1_ASAP7_75t_R.sv; do
+  [ -s "$file" ] || fail "cannot read $file"
+done
+mkdir -p $out
+
+# Broken copy
+# Every clock gate's enable is tied high, as if the gating had been lost in
+# synthesis. The idle window then clocks every register, and the check must
+# fail on the ratio.
+if [ $variant = broken ]; then
+  for level in top partition; do
+    source_netlist=$([ $level = top ] && echo "$top_netlist" || echo "$partition_netlist")
+    perl -pe 's/^(\s*ICGx\w+_ASAP7_75t_\w+\s+\S+\s*\(\.ENA\()[^)]*\)/${1}1\x27b1)/' "$source_netlist" > $out/$level.v
+    gates=$(grep -c "ENA(1'b1)" $out/$level.v || true)
+    [ "$gates" -gt 0 ] || fail "no clock gate enable could be tied in $source_netlist"
+    echo "$check: $gates clock gate enables tied high in the $level netlist"
+  done
+  top_netlist=$out/top.v
+  partition_netlist=$out/partition.v
+fi
+
+# Cell models
+# Liberty functions give the models, as in the scan check. The clock gate is
+# the project's own model, and the LVT and SLVT cells are the RVT ones renamed.
+cells=$out/cells
+if [ ! -s $cells/SL_gate.sv ]; then
+  mkdir -p $cells
+  read_libraries=()
+  for kind in AO OA SIMPLE INVBUF SEQ; do
+    file=$(ls $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_${kind}_RVT_TT_nldm_*.lib* 2> /dev/null | head -1)
+    [ -n "$file" ] || fail "no $kind library under $FLOW_HOME"
+    case $file in
+      *.gz) zcat $file > $cells/$kind.lib ;;
+      *) cp $file $cells/$kind.lib ;;
+    esac
+    read_libraries+=("read_liberty -ignore_miss_func $cells/$kind.lib;")
+  done
+  yosys -q -p "${read_libraries[*]} write_verilog -noattr $cells/R_cells.v" > $cells/yosys.log 2>&1 ||
+    fail "yosys could not read the cell libraries (log $cells/yosys.log)"
+  rm $cells/*.lib
+  : > $cells/physical.v
+  for flavour in R L SL; do
+    for name in TAPCELL FILLER FILLERxp5; do
+      printf 'module %s_ASAP7_75t_%s;\nendmodule\n' $name $flavour >> $cells/physical.v
+    done
+  done
+  cp macros/cells/ICGx1_ASAP7_75t_R.sv $cells/R_gate.sv
+  for flavour in L SL; do
+    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavour/g" $cells/R_cells.v > $cells/${flavour}_cells.v
+    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavour/g" $cells/R_gate.sv > $cells/${flavour}_gate.sv
+  done
+fi
+
+# Compile
+# The simulation is built again only when a source changes.
+sources=($cells/*_cells.v $cells/*_gate.sv $cells/physical.v macros/pll800/pll800.v macros/sram/fakeregfile_128x64.v
+  macros/sram/fakeram7_256x32.v "$partition_netlist" "$top_netlist" model/hiiumaa_model.sv tb/hiiumaa_tb.sv
+  tests/targets/power_bench.sv)
+sha256sum "${sources[@]}" | awk '{ print $1 }' | sha256sum > $out/sources.sha.new
+if ! cmp -s $out/sources.sha.new $out/sources.sha || [ ! -x $out/obj/power_sim ]; then
+  rm -rf $out/obj $out/sources.sha
+  started=$SECONDS
+  if ! verilator --binary --timing --trace -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+       --x-assign unique --x-initial unique --top-module power_bench --Mdir $out/obj -o power_sim \
+       "${sources[@]}" > $out/compile.log 2>&1; then
+    grep -E '%Error' $out/compile.log | head -10
+    fail "compile error (log $out/compile.log)"
+  fi
+  mv $out/sources.sha.new $out/sources.sha
+  echo "$check: compiled in $((SECONDS - started)) s"
+fi
+rm -f $out/sources.sha.new
+
+# Workload run
+# Registers and memories start at all ones. From zeros the netlist raises
+# chk_valid and cpl_valid before the core is ready (the scan flops have only
+# QN), and some random starts trip the free-list fault after reset.
+run_options=(+test=workload +period_ns=10 +verilator+rand+reset+1)
+$out/obj/power_sim "${run_options[@]}" > $out/workload.log 2>&1
+grep -q '^BENCH PASS' $out/workload.log && ! grep -q 'BENCH FAIL' $out/workload.log ||
+  fail "the workload run does not pass on the netlist (log $out/workload.log)"
+figure() {
+  local value
+  value=$(awk -v name=$1 '$1 == "FIGURE" && $2 == name { print $3 }' $out/workload.log | tail -1)
+  [ -n "$value" ] || fail "the workload run printed no FIGURE $1"
+  echo $value
+}
+idle_from=$(figure idle_start_ns)
+idle_to=$(figure idle_end_ns)
+load_from=$(figure load_start_ns)
+load_to=$(figure load_end_ns)
+echo "$check: idle window $idle_from to $idle_to ns, load window $load_from to $load_to ns"
+
+# Window dumps
+pids=()
+for window in idle load; do
+  from=$([ $window = idle ] && echo $idle_from || echo $load_from)
+  to=$([ $window = idle ] && echo $idle_to || echo $load_to)
+  $out/obj/power_sim "${run_options[@]}" +dump_file=$out/$window.vcd +dump_from_ns=$from +dump_to_ns=$to \
+    > $out/dump_$window.log 2>&1 &
+  pids+=($!)
+done
+for pid in "${pids[@]}"; do
+  wait $pid
+done
+for window in idle load; do
+  grep -q '^DUMP END' $out/dump_$window.log && [ -s $out/$window.vcd ] ||
+    fail "no $window dump (log $out/dump_$window.log)"
+done
+
+# Power
+pids=()
+for window in idle load; do
+  CHECK=$check CORNER=tt WINDOW=$window VCD_FILE=$out/$window.vcd TOP_NETLIST=$top_netlist \
+  PARTITION_NETLIST=$partition_netlist TOP_SPEF=$top_spef PARTITION_SPEF=$partition_spef SDC_FILE=$sdc \
+  MACRO_LIBS="$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
+$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x32.lib macros/pll800/pll800_tt.lib" \
+    timeout ${SESSION_TIMEOUT:-3600} sta -no_init -no_splash -exit tests/targets/window_power.tcl > $out/power_$window.log 2>&1 &
+  pids+=($!)
+done
+for pid in "${pids[@]}"; do
+  wait $pid
+done
+grep -h '^WINDOW' $out/power_idle.log $out/power_load.log
+read_power() {
+  local line
+  line=$(grep "^WINDOW $1 " $out/power_$1.log)
+  [ -n "$line" ] || fail "no power figure for the $1 window (log $out/power_$1.log)"
+  echo "$line"
+}
+idle=($(read_power idle))
+load=($(read_power load))
+awk -v idle=${idle[3]} -v load=${load[3]} -v limit=$limit_pct -v variant=$variant '
+  BEGIN {
+    if (load <= 0) {
+      print "FAIL idle-power: full-load standard-cell power is zero"
+      exit 1
+    }
+    ratio = 100 * idle / load
+    verdict = ratio <= limit ? "PASS" : "FAIL"
+    printf "%s idle-power%s: idle %.3f mW is %.1f%% of full load %.3f mW (standard cells, TT, netlist activity), limit %s%%\n",
+      verdict, variant == "broken" ? " (clock gates tied on)" : "", idle, ratio, load, limit
+    exit verdict == "PASS" ? 0 : 1
+  }'
