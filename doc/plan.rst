@@ -271,6 +271,14 @@ top's unit gates. ``core_clk_north`` and ``core_clk_east`` are taken from the
 tree at the depth of the port registers, so the neighbours see the core clock
 with a known offset.
 
+The partition's clock pin hangs on the root net, and its registers sit the
+partition's own insertion delay behind it. BUFx12 stages at the root of the
+top's own tree delay the top's registers until they are clocked as late as
+the partition's at SS, from the latency that the partition's views report.
+Each memory's clock pins take a BUFx12 of their own beside the leaf buffer
+nearest to them, so a memory is clocked at the depth of its neighbouring
+registers without loading their leaf net.
+
 Every crossing between ``core_clk`` and ``reg_clk`` is either a single bit
 through a two-stage synchronizer or held data qualified by a synchronized
 toggle. Crossings and asynchronous inputs are bounded to one core period by

@@ -62,10 +62,36 @@ Results
      - 0
      - 28,139
      - 3,926
+   * - hiiumaa
+     - global route
+     - +27.0
+     - -18.9
+     - 0
+     -
+     - 43,585
+     - 7,381
+   * - hiiumaa
+     - final, extracted
+     - +15.4
+     - -17.3
+     -
+     - 0
+     - 43,585
+     - 7,381
 
 Register clock latency in the partition is 392 to 471 ps at SS (skew 79 ps)
 and 219 to 279 ps at FF. Its mean latency behind the clock pin is 394.4 ps at
 SS, 294.6 ps at TT and 237.9 ps at FF.
+
+At the top the partition's clock pin sits 322 ps behind the clock's source
+at SS, so its registers are clocked at 717 ps. Three BUFx12 stages at the
+root of the top's own tree brought the top's registers from 705 ps to 729 ps
+(the first stage, which takes the root net's wire off the tree, made them
+20 ps earlier). Register latency at the top is 690 to 792 ps at SS (skew
+102 ps) and 398 to 473 ps at FF. Global routing of the top had no overflow,
+and its detailed route ended with no violations. No cell on the top's
+remaining hold paths could take a slower threshold, since those paths run
+straight from a register or port to a memory or scan pin.
 
 Sign-off of the partition
 -------------------------
@@ -79,7 +105,43 @@ failing, and ``electrical``::
 
 Static drop, gate-level simulation from random starts, hold in both modes,
 clock slew at TT and signal slew now pass. Power is 29.7 mW on the workload
-run at TT. The run with the updated ``signoff/pending`` is described below.
+run at TT. With ``signoff/pending`` updated to the run's results, ``signoff run`` of the
+partition gives SIGNOFF OPEN with 26 checks passed and only the scan enable's
+port buffer open. Its setup slack is +40.8 ps and its hold slack +1.28 ps
+(``runs/excerpts/route2_spray_core_signoff.txt``).
+
+Sign-off of the top
+-------------------
+
+``signoff run signoff/hiiumaa.toml`` on the route-2 top gives setup +14.3 ps
+at SS. These failed, and stand in ``signoff/pending``::
+
+    FAIL  electrical   slew/func/SS: 4 pins over; worst clkbuf_0_tracker_clk/A 0.3329 ns
+                       port_buffers: 353 ports meet logic with no buffer or pad between
+    FAIL  slack        hold/func/FF: -0.017255 ns, u_tracker.gen_bitmap[0].u_bitmap_bank.wr_data[23]_reg/QN
+                         to u_tracker.gen_bitmap[2].u_bitmap_bank.u_macro/wdata_in[23]; 24 endpoints
+                       hold/shift/SS: -0.46234 ns, reg_rdata[30]_reg/QN to u_tracker.test_ack[0]_reg/SI; 14 endpoints
+                       output_hold/shift/SS: -0.17301 ns, reg_rdata[10]_reg/QN to reg_rdata[10]; 33 endpoints
+    FAIL  clocks       port_skew/func/SS/core_clk: 0.062533 ns (at most 0.0625), free_valid_reg/CLK
+                       slew/func/TT: 130.75 ps (at most 60), u_reg_block.u_lock_sync/stage[0]_reg/CLK; 70 pins
+    FAIL  equiv, rtl   macros: 8 of 1649 macro inputs differ: u_spray/scan_in[0] to [7]
+    FAIL  crossings    an entry for core_ready_reg that no crossing takes any longer
+
+The crossing entry was removed after the run, and ``--only crossings`` then
+passed. ``levels`` is open because the partition's run is OPEN. These passed:
+lvs, drc (72 of 360 windows), routing, grid, ir (1.50% on VDD, 1.65% on VSS,
+limit 2.0%), gatesim from random starts, bench, coverage (100% of lines,
+99.6% of branches), mutants (90%), power (98.8 mW on the workload at TT),
+macros, sdc, constrained and exceptions. The summary lines are in
+``runs/excerpts/route2_hiiumaa_signoff.txt``.
+
+Own target checks
+-----------------
+
+``make slvt-share`` gives 8.5% SLVT (6,071 of 71,724 cells) and
+``make flat-utilization`` 56.0% (cells and taps with the macros, over the
+core), or 43.8% counting standard cells only over the core less the macros.
+Both failed on their broken inputs (``runs/excerpts/route2_targets.txt``).
 
 Attempts that did not land
 --------------------------

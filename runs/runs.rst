@@ -81,3 +81,12 @@ its own record beside this file.
      - 0
      - 0
      - 3,926
+   * - route-2
+     - hiiumaa
+     - final, extracted
+     - +15
+     - 0
+     - -17.3
+     - 0
+     - 0
+     - 7,381

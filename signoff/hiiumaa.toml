@@ -71,12 +71,6 @@ to = ["u_spray.rst_n", "u_spray.rst_raw_n"]
 reason = "the partition releases its own resets through synchronizers, which its own sign-off checks"
 
 [[crossing]]
-scheme = "other"
-from = ["core_rst_n", "u_clock_reset.u_pll.lock"]
-to = ["core_ready_reg"]
-reason = "like the port enables, the core ready flag clears with the raw reset and is set synchronously after the release"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_clock_reset.u_pll.lock"]
 to = ["u_reg_block.u_lock_sync.*"]

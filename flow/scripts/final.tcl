@@ -40,18 +40,32 @@ set slow [lindex $corners 0]
 set swaps 0
 set swap_list {}
 for { set round 0 } { $round < 20 } { incr round } {
-  set paths [find_timing_paths -path_delay min -scenes $fast -group_path_count 50 -endpoint_path_count 1 -slack_max 0]
+  # The paths are read from the report, since taking the pins of a path's
+  # points crashed OpenSTA (signal 6) at the top.
+  sta::with_output_to_variable report {
+    report_checks -path_delay min -scenes $fast -group_path_count 50 -endpoint_path_count 1 -slack_max 0
+  }
+  set paths {}
+  set cells {}
+  foreach line [split $report "\n"] {
+    if { [string match "Startpoint:*" $line] && [llength $cells] > 0 } {
+      lappend paths $cells
+      set cells {}
+    }
+    if { [regexp {[\^v] (\S+)/(Y|QN|CON|SN) \((\S+)\)} $line -> instance pin cell] } {
+      lappend cells $instance
+    }
+  }
+  if { [llength $cells] > 0 } {
+    lappend paths $cells
+  }
   if { [llength $paths] == 0 } {
     break
   }
   set changed 0
   foreach path $paths {
-    foreach point [lreverse [get_property $path points]] {
-      set pin [get_property $point pin]
-      if { [get_property $pin direction] != "output" } {
-        continue
-      }
-      set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+    foreach instance_name [lreverse $path] {
+      set inst [[ord::get_db_block] findInst [string map {\\ {}} $instance_name]]
       if { $inst == "NULL" } {
         continue
       }
