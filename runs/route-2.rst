@@ -158,3 +158,19 @@ Attempts that did not land
 - Budgeting the partition's pass-through inputs 80 ps early (``-min -80``)
   took about 1,200 hold cells on those inputs and left setup at -77 ps after
   global routing. That run was stopped too, and the budgets stay at zero.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that adds this record. Sign-off of both
+levels found no fault in the RTL after the reset change of this run, and the
+remaining misses are in the layout and the flow. From here on an RTL change
+needs a reason from a report, a review or a failing test, and coverage runs
+in continuous integration at both levels.
+
+The flat utilization measured on route-2 is 56.0%: 11,486 um2 of cells and
+taps and 6,799 um2 of macros over the top's core of 32,640 um2. At 52% the
+same content needs a core of 35,163 um2. With the 2.16 um core margin, an
+aspect ratio of 1.6:1 and rows of 0.27 um, that gives a die of
+242.784 x 151.74 um (36,840 um2) and a core of 238.464 x 147.42 um
+(35,154 um2, 52.0%), against today's 234.144 x 146.34 um.

@@ -33,6 +33,8 @@ signoff_step() {
 
 signoff_step function_spray_core signoff/spray_core.toml --only lock,design,bench
 signoff_step function_hiiumaa signoff/hiiumaa.toml --only lock,design,bench
+signoff_step coverage_spray_core signoff/spray_core.toml --only coverage
+signoff_step coverage_hiiumaa signoff/hiiumaa.toml --only coverage
 step mutants_spray_core signoff run signoff/spray_core.toml --only mutants -j 12 --out build/signoff/ci_mutants_spray_core
 step mutants_hiiumaa signoff run signoff/hiiumaa.toml --only mutants -j 12 --out build/signoff/ci_mutants_hiiumaa
 step pll_views openroad -no_init -exit tests/views/check_pll_views.tcl

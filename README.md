@@ -43,6 +43,14 @@ and the sign-off runs of that commit), unless the source says otherwise.
 | Idle power | at most 15% of full load | not measured | |
 | Scan | eight chains through the partition | eight chains of 1,648 to 1,650 flops, shift simulation passes at both levels | `tests/scan`, route-2 |
 
+## RTL freeze
+
+The RTL is frozen at the commit that adds run route-2. An RTL change now
+needs a reason from a report, a review or a failing test, and coverage of
+both levels runs in `make ci`. The flat utilization measured on route-2 is
+56.0%. At 52% and 1.6:1 the outline becomes a die of 242.784 x 151.74 um
+(36,840 um2) with a core of 238.464 x 147.42 um (run route-2).
+
 ## Status
 
 Closed:
@@ -91,8 +99,10 @@ Open:
   finish reading the top's SDC on the flat netlist (its mean-arrival port
   budgets) within 17 minutes.
 - The forwarded clocks' phase at both corners is not measured.
+- The partition's pass-through budgets were tried at 80 ps early for hold,
+  which cost 77 ps of setup, and stay at zero (run route-2).
 - `make signoff` is written and was not run from a clean checkout.
-- RTL freeze is not declared, and coverage has not joined CI.
+- The outline of RTL freeze (below) is not yet applied to the floorplan.
 - The bench assumes bounds that the specification leaves open: at most 32
   decided descriptors waiting, at most 16 edges from an acknowledgment to its
   bank read, and at most 16 IDs found ahead by the free list.
@@ -128,7 +138,7 @@ the protocol models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: sign-off of the sources and bench at both levels, the PLL view check, the four-state check, the partition's flow through placement with its floorplan check, and early sign-off of both levels |
+| `make ci` | the landing checks: sign-off of the sources, bench and coverage at both levels, mutants, the PLL view check, the four-state check, the partition's flow through placement with its floorplan check, and early sign-off of both levels |
 | `make all` | synthesis and placement of both levels |
 | `make route-all` | clock tree, routing, final database and GDS of both levels, and the partition's routed views |
 | `make signoff` | both levels to GDS, `signoff run` at the partition and the top, and the own target checks |
