@@ -68,6 +68,25 @@ if { [llength $direct_buffers] > 0 } {
   remove_buffers {*}[lsort -unique $direct_buffers]
 }
 
+# Scan enable port buffer
+# buffer_ports skips an input held by case analysis, so the scan enable gets
+# its buffer here. A partition pin on the net stays on the port, like the
+# other pass-through inputs.
+set scan_en_net [get_nets [[[[ord::get_db_block] findBTerm scan_en] getNet] getName]]
+set scan_en_loads {}
+foreach pin [get_pins -quiet -of_objects $scan_en_net -filter "direction == input"] {
+  if { [get_full_name $pin] == "scan_en" } {
+    continue
+  }
+  if { [get_property [get_cells -of_objects $pin] ref_name] != "spray_core" } {
+    lappend scan_en_loads $pin
+  }
+}
+if { [llength $scan_en_loads] > 0 } {
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $scan_en_net \
+    -load_pins $scan_en_loads -buffer_name scan_en_port_buffer -net_name scan_en_buffered
+}
+
 # A tie cell for every tied pin
 foreach tie_pin {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
   repair_tie_fanout -separation 0 [lindex [get_lib_pins */$tie_pin] 0]

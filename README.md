@@ -76,9 +76,10 @@ Closed:
 
 Open:
 
-- The partition's scan enable has no port buffer (`signoff/pending`), which
-  needs the partition placed and routed again with an inserted buffer, and
-  the top then built again on its views.
+- The partition's scan enable has no port buffer in route-2
+  (`signoff/pending`). Global placement now inserts one; that was checked
+  through the partition's placement only, and both levels still have to be
+  built again with it.
 - The top's sign-off misses in `signoff/pending`: hold at FF on 24 memory
   inputs (up to 17 ps) after detailed routing, hold in shift on 14 scan hops
   and 33 outputs of the register port, clock slew at TT (70 pins, up to
