@@ -36,7 +36,7 @@ FORCE:
 
 $(BUILD)/%.sha: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(STAMP_INPUTS) | sha256sum > $@.new
+	@{ sha256sum $(STAMP_INPUTS); $(if $(STAMP_SETTINGS),echo "$(STAMP_SETTINGS)";) } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Synthesis by ORFS

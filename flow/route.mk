@@ -16,11 +16,34 @@ ROUTED_ODB_hiiumaa := 7_route.odb
 PLACE_PADDING_spray_core := 1
 PLACE_PADDING_hiiumaa := 0
 
+# Clock steps of the top only: strong clock drivers and short leaves
+# (clock_drive.tcl), and the register clock balanced to the core clock in
+# shift (shift_balance.tcl). The partition's tree met its limits without.
+CLOCK_DRIVE_spray_core := 0
+CLOCK_DRIVE_hiiumaa := 1
+SHIFT_BALANCE_spray_core := 0
+SHIFT_BALANCE_hiiumaa := 1
+
+# Hold margin of the repair at global route, in ps. At the top, route-2 kept
+# 24 memory inputs 17 ps short at the fast corner after a 10 ps margin. A
+# 25 ps margin there took 8,496 endpoints into repair, which had not ended
+# its first pass after 25 minutes.
+HOLD_MARGIN_spray_core := 10
+HOLD_MARGIN_hiiumaa := 15
+# Hold repair rounds at global route; a round after the first repairs what
+# legalizing the first round's buffers undid (groute.tcl).
+HOLD_ROUNDS_spray_core := 1
+HOLD_ROUNDS_hiiumaa := 2
+
 KLAYOUT_TECH := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 
 define route_rules
 $(BUILD)/$(1)/stamps/cts.sha: STAMP_INPUTS = $(call VIEWS,$(1)) flow/scripts/cts.tcl flow/scripts/partition_nets.tcl \
-  flow/scripts/constraints.tcl flow/scripts/stage_report.tcl $(SDC_$(1))
+  flow/scripts/constraints.tcl flow/scripts/stage_report.tcl $(SDC_$(1)) \
+  $(if $(filter 1,$(CLOCK_DRIVE_$(1))),flow/scripts/clock_drive.tcl) \
+  $(if $(filter 1,$(SHIFT_BALANCE_$(1))),flow/scripts/shift_balance.tcl)
+$(BUILD)/$(1)/stamps/cts.sha: STAMP_SETTINGS = CLOCK_DRIVE=$(CLOCK_DRIVE_$(1)) SHIFT_BALANCE=$(SHIFT_BALANCE_$(1))
+$(BUILD)/$(1)/stamps/groute.sha: STAMP_SETTINGS = HOLD_MARGIN=$(HOLD_MARGIN_$(1)) HOLD_ROUNDS=$(HOLD_ROUNDS_$(1))
 $(BUILD)/$(1)/stamps/groute.sha: STAMP_INPUTS = $(call VIEWS,$(1)) flow/scripts/groute.tcl flow/scripts/partition_nets.tcl \
   flow/scripts/constraints.tcl flow/scripts/stage_report.tcl $(SDC_$(1))
 $(BUILD)/$(1)/stamps/route.sha: STAMP_INPUTS = $(call VIEWS,$(1)) flow/scripts/route.tcl
@@ -60,7 +83,8 @@ define route_stage
 	@mkdir -p $(BUILD)/$(1)/logs
 	LEVEL=$(1) BUILD_DIR=$(PROJECT_DIR)/$(BUILD)/$(1) CORNERS="$(REPAIR_CORNERS)" \
 	SDC_FILE=$(PROJECT_DIR)/$(SDC_$(1)) PLACED_ODB=$(PLACED_ODB) PLACE_PADDING=$(PLACE_PADDING_$(1)) \
-	ROUTED_ODB=$(ROUTED_ODB_$(1)) \
+	ROUTED_ODB=$(ROUTED_ODB_$(1)) CLOCK_DRIVE=$(CLOCK_DRIVE_$(1)) SHIFT_BALANCE=$(SHIFT_BALANCE_$(1)) \
+	HOLD_MARGIN=$(HOLD_MARGIN_$(1)) HOLD_ROUNDS=$(HOLD_ROUNDS_$(1)) \
 	  /usr/bin/time -f "ELAPSED $(2) %e s, %M kB" \
 	  $(OPENROAD) $(PROJECT_DIR)/flow/scripts/$(2).tcl 2>&1 | tee $(BUILD)/$(1)/logs/$(2).log
 endef

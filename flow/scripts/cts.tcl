@@ -234,12 +234,59 @@ foreach entry $clock_ports {
   puts "[$bterm getName] on [$best getName]"
 }
 
+# Partition clock feed
+# The partition's clock pin hangs on the root net, which the clock mux drives
+# from the middle of the die: in route-2 that wire reached the pin at 269 ps
+# of slew at the typical corner. BUFx12 repeaters, one every 60 um of the
+# way, carry the clock there. The balance below counts them.
+set balance_exclude {}
+foreach entry $block_pins {
+  lassign $entry iterm net_name
+  set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set driver_xy {}
+  foreach other [[$block findNet $net_name] getITerms] {
+    if { [$other isOutputSignal] } {
+      set driver_xy [[$other getInst] getLocation]
+    }
+  }
+  lassign $driver_xy driver_x driver_y
+  set distance [expr { double(abs($pin_x - $driver_x) + abs($pin_y - $driver_y)) / $units }]
+  set repeaters [expr { int($distance / 60.0) }]
+  set first {}
+  for { set repeater 1 } { $repeater <= $repeaters } { incr repeater } {
+    set fraction [expr { double($repeater) / ($repeaters + 1) }]
+    set pin [sta::find_pin $pin_name]
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_nets -of_objects $pin] -load_pins [list $pin] \
+      -location [list [expr { ($driver_x + $fraction * ($pin_x - $driver_x)) / $units }] \
+                      [expr { ($driver_y + $fraction * ($pin_y - $driver_y)) / $units }]] \
+      -buffer_name partition_clock_feed_$repeater -net_name partition_clock_feed_net_$repeater
+  }
+  # The feed's first pin, found back from the partition's pin, since the
+  # tool appends a number to the names given
+  set feed $iterm
+  for { set repeater 0 } { $repeater < $repeaters } { incr repeater } {
+    foreach other [[$feed getNet] getITerms] {
+      if { [$other isOutputSignal] } {
+        set feed [[$other getInst] findITerm A]
+      }
+    }
+  }
+  puts [format "%s: %.0f um from its driver, %d repeaters" $pin_name $distance $repeaters]
+  lappend balance_exclude [[$feed getInst] getName]/[[$feed getMTerm] getName]
+}
+
 # Constraints with the tree built
 # The port delays now refer to the mean register arrival.
 set ::clock_tree_built 1
 estimate_parasitics -placement
 source $::env(PROJECT_DIR)/flow/scripts/constraints.tcl
 estimate_parasitics -placement
+
+# Clock drivers and leaves of the level's own tree (see clock_drive.tcl)
+if { $::env(CLOCK_DRIVE) } {
+  source $::env(PROJECT_DIR)/flow/scripts/clock_drive.tcl
+}
 
 # Balance against the partition
 # The partition's registers sit their mean latency behind its clock pin, which
@@ -281,10 +328,12 @@ if { [llength $block_pins] > 0 } {
     if { $stage == 12 } {
       error "the root chain reached 12 stages and is still $short ps short"
     }
+    # The root net is the one that feeds the partition, less that feed.
+    set feed_pin [lindex $balance_exclude 0]
     set loads {}
-    set root_net [get_nets -of_objects [sta::find_pin $block_pin_name]]
+    set root_net [get_nets -of_objects [sta::find_pin $feed_pin]]
     foreach pin [get_pins -of_objects $root_net -filter "direction == input"] {
-      if { [get_full_name $pin] != $block_pin_name } {
+      if { [get_full_name $pin] != $feed_pin } {
         lappend loads $pin
       }
     }
@@ -293,6 +342,13 @@ if { [llength $block_pins] > 0 } {
       -buffer_name clock_balance_$stage -net_name clock_balance_net_$stage
     estimate_parasitics -placement
   }
+  source $::env(PROJECT_DIR)/flow/scripts/constraints.tcl
+  estimate_parasitics -placement
+}
+
+# Shift-mode balance of the register clock (see shift_balance.tcl)
+if { $::env(SHIFT_BALANCE) } {
+  source $::env(PROJECT_DIR)/flow/scripts/shift_balance.tcl
   source $::env(PROJECT_DIR)/flow/scripts/constraints.tcl
   estimate_parasitics -placement
 }

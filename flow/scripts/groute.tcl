@@ -32,11 +32,12 @@ source $::env(PROJECT_DIR)/flow/scripts/partition_nets.tcl
 
 # Repair on routed parasitics
 # Setup is repaired with 10 ps to spare, which detailed routing usually keeps.
+# Hold keeps HOLD_MARGIN ps (flow/route.mk).
 # Slew gets 15% to spare, since long nets came out of detailed routing up to
 # 23% over their global-route estimate.
 repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 10 -max_buffer_percent 50
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 50
 global_route -start_incremental
 set_placement_padding -global -left $::env(PLACE_PADDING) -right $::env(PLACE_PADDING)
 # At the top some hold buffers found no free site within the default search
@@ -44,6 +45,22 @@ set_placement_padding -global -left $::env(PLACE_PADDING) -right $::env(PLACE_PA
 detailed_placement -max_displacement {2000 400}
 set_placement_padding -global -left 0 -right 0
 global_route -end_incremental -congestion_report_file $reports/7_1_congestion_repair.rpt -verbose
+
+# Second hold round
+# Legalizing a thousand hold buffers moves clock and memory clock buffers
+# too: in route-2 of the top, memory inputs that the first round had
+# repaired came out of legalization 19 ps short at the fast corner. A second
+# round on the rerouted nets repairs what legalization undid. HOLD_ROUNDS
+# (flow/route.mk) gives the number of rounds.
+for { set round 2 } { $round <= $::env(HOLD_ROUNDS) } { incr round } {
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 50
+  set_placement_padding -global -left $::env(PLACE_PADDING) -right $::env(PLACE_PADDING)
+  detailed_placement -max_displacement {2000 400}
+  set_placement_padding -global -left 0 -right 0
+  global_route -end_incremental -congestion_report_file $reports/7_1_congestion_repair$round.rpt -verbose
+}
 check_placement -verbose
 global_connect
 source $::env(PROJECT_DIR)/flow/scripts/supply_pins.tcl

@@ -111,15 +111,14 @@ foreach bterm [$block getBTerms] {
 }
 
 # Partition scan inputs
-# The RTL wires the top's scan_in straight to the partition, and placement
-# buffered those nets. The buffers go, so that each partition pin can take its
-# chain's last top flop.
+# The RTL wires the top's scan_in straight to the partition, and each chain
+# keeps that: it enters the partition's segment first, so the partition's
+# scan inputs are driven as in the RTL. The top's flops follow from the
+# partition's scan_out.
 set partition [$block findInst u_spray]
 if { $partition != "NULL" } {
   for { set i 0 } { $i < $chain_count } { incr i } {
-    set pin [$partition findITerm scan_in\[$i\]]
-    set buffers {}
-    set iterm $pin
+    set iterm [$partition findITerm scan_in\[$i\]]
     while { 1 } {
       set driver NULL
       foreach load [[$iterm getNet] getITerms] {
@@ -133,37 +132,26 @@ if { $partition != "NULL" } {
       if { ![regexp {^BUF} [[$driver getMaster] getName]] } {
         error "u_spray/scan_in\[$i\] is driven through [$driver getName]"
       }
-      lappend buffers $driver
       set iterm [$driver findITerm A]
     }
     if { [[$iterm getNet] getName] != "scan_in\[$i\]" } {
       error "u_spray/scan_in\[$i\] does not come from the port scan_in\[$i\]"
     }
-    # The port's own buffer stays, and the chain starts at its output.
-    if { [llength $buffers] > 0 } {
-      set chain_start($i) [[[lindex $buffers end] findITerm Y] getNet]
-      set buffers [lrange $buffers 0 end-1]
-    }
-    $pin disconnect
-    foreach buffer $buffers {
-      set output [[$buffer findITerm Y] getNet]
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $output
-    }
     set net [[$partition findITerm scan_out\[$i\]] getNet]
     if { [llength [$net getITerms]] != 1 } {
       error "u_spray/scan_out\[$i\] already has a load"
     }
+    set chain_start($i) $net
   }
 }
 
 # Chain order
 # The flops are cut into eight bands of equal count from south to north.
-# Each band is walked as a U in columns 3 um wide: east through its
-# southern half and back west through its northern half, so that both
-# ends lie at the west side, where the scan ports are. At the top the
-# partition's segment sits at the eastern turn of the U, next to the
-# partition's scan pins.
+# Without a partition each band is walked as a U in columns 3 um wide: east
+# through its southern half and back west through its northern half, so
+# that both ends lie at the west side, where the scan ports are. At the top
+# the chain leaves the partition, whose scan pins face east, and walks the
+# whole band west in columns to the scan_out ports.
 set column_width [ord::microns_to_dbu 3.0]
 proc walk { flops direction width } {
   set x_min [lindex [lsort -integer -index 1 $flops] 0 1]
@@ -190,13 +178,17 @@ for { set band 0 } { $band < $chain_count } { incr band } {
   set first [expr { $band * $flop_count / $chain_count }]
   set last [expr { ($band + 1) * $flop_count / $chain_count - 1 }]
   set members [lrange $flops $first $last]
-  set half [expr { [llength $members] / 2 }]
-  set south [walk [lrange $members 0 [expr { $half - 1 }]] east $column_width]
-  set north [walk [lrange $members $half end] west $column_width]
+  if { $partition != "NULL" } {
+    set sequence [concat [list PARTITION] [walk $members west $column_width]]
+  } else {
+    set half [expr { [llength $members] / 2 }]
+    set south [walk [lrange $members 0 [expr { $half - 1 }]] east $column_width]
+    set north [walk [lrange $members $half end] west $column_width]
+    set sequence [concat $south [list PARTITION] $north]
+  }
 
   # The reg_clk flops of a chain are moved next to each other, so that its
   # shift path changes clock tree at most twice.
-  set sequence [concat $south [list PARTITION] $north]
   set register_flops {}
   set others {}
   set insert_at -1
@@ -262,13 +254,25 @@ for { set i 0 } { $i < $chain_count } { incr i } {
   set net [stitch $net $chains($i,south)]
   set members $chains($i,south)
   if { $partition != "NULL" } {
-    [$partition findITerm scan_in\[$i\]] connect $net
-    set net [[$partition findITerm scan_out\[$i\]] getNet]
-    lappend members [list $partition]
+    set members [list [list $partition]]
   }
   set net [stitch $net $chains($i,north)]
   lappend members {*}$chains($i,north)
-  $chain_end($i) connect $net
+  if { [$chain_end($i) getObjectType] == [[$block findBTerm scan_out\[$i\]] getObjectType] } {
+    # A port that synthesis tied straight to a constant has no buffer of its
+    # own; one is added at the port, so that no chain's last flop drives the
+    # port and its logic from one net.
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] scan_out_buffer_$i]
+    set box [$chain_end($i) getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set port_net [odb::dbNet_create $block scan_out_buffer_net_$i]
+    [$buffer findITerm Y] connect $port_net
+    $chain_end($i) connect $port_net
+  } else {
+    $chain_end($i) connect $net
+  }
 
   set order 0
   foreach member $members {

@@ -1,0 +1,195 @@
+# Clock drive after the tree: strong drivers and short leaf wires
+# Sourced by the clock tree stage of the top, with parasitics estimated.
+#
+# The clock pin slew limit is 60 ps at the typical corner. Route-2 of the top
+# broke it on 70 pins (131 ps worst), for two causes that the tree builder
+# leaves:
+# - clock gates (ICGx1), the clock muxes (AO22x2) and the register clock port
+#   drive long wires to the first tree buffer (214 ps at a tracker gate's
+#   buffer, 269 ps at the partition's clock pin);
+# - the register clock's tree (98 registers spread over the die) ends in
+#   leaf nets of up to 20 registers over 60 um, which the builder does not
+#   cluster below 200 sinks.
+# Every clock net whose driver is no clock buffer and whose pins span more
+# than clock_drive_span gets a BUFx12 at its driver. Every clock net whose
+# worst pin slew at the slow corner exceeds clock_leaf_slew is split into
+# groups of at most clock_leaf_size pins within clock_leaf_span, each behind
+# a BUFx12 at its centre, so that every pin of the net gains the same stage.
+
+set clock_drive_span 15.0
+set clock_leaf_slew 55.0
+set clock_leaf_size 10
+set clock_leaf_span 25.0
+set clock_buffer BUFx12_ASAP7_75t_L
+
+set clock_drive_block [ord::get_db_block]
+set clock_drive_units [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# The net's driver (an instance pin or a port) and its load pins as
+# {odb object, x, y, iterm or bterm}, in microns
+proc clock_net_pins { net } {
+  set units $::clock_drive_units
+  set driver {}
+  set loads {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if { !$found } {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    set entry [list $iterm [expr { double($x) / $units }] [expr { double($y) / $units }] iterm]
+    if { [$iterm isOutputSignal] } {
+      set driver $entry
+    } elseif { [$iterm isInputSignal] } {
+      lappend loads $entry
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    set entry [list $bterm [expr { double([$box xCenter]) / $units }] [expr { double([$box yCenter]) / $units }] bterm]
+    if { [$bterm getIoType] == "INPUT" } {
+      set driver $entry
+    } else {
+      lappend loads $entry
+    }
+  }
+  return [list $driver $loads]
+}
+
+proc clock_span { entries } {
+  set xs {}
+  set ys {}
+  foreach entry $entries {
+    lappend xs [lindex $entry 1]
+    lappend ys [lindex $entry 2]
+  }
+  return [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+                 [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+}
+
+proc clock_sta_pin { iterm } {
+  return [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+# Clock nets: nets with at least one load pin that carries a clock, and no
+# port among their loads (forwarded clock ports keep their leaf net).
+proc clock_nets {} {
+  set found {}
+  foreach net [$::clock_drive_block getNets] {
+    if { [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set is_clock 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        set pin [clock_sta_pin $iterm]
+        if { $pin != "NULL" && [sta::is_clock $pin] } {
+          set is_clock 1
+        }
+        break
+      }
+    }
+    if { !$is_clock } {
+      continue
+    }
+    set output_port 0
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getIoType] == "OUTPUT" } {
+        set output_port 1
+      }
+    }
+    if { !$output_port } {
+      lappend found $net
+    }
+  }
+  return $found
+}
+
+proc load_pins_of { entries } {
+  set pins {}
+  foreach entry $entries {
+    lappend pins [clock_sta_pin [lindex $entry 0]]
+  }
+  return $pins
+}
+
+# Strong drivers
+set clock_drive_index 0
+foreach net [clock_nets] {
+  lassign [clock_net_pins $net] driver loads
+  if { $driver == {} || [llength $loads] == 0 } {
+    continue
+  }
+  set object [lindex $driver 0]
+  if { [lindex $driver 3] == "iterm" } {
+    set master [[$object getInst] getMaster]
+    if { [string match BUFx* [$master getName]] || [string match INVx* [$master getName]] || [$master isBlock] } {
+      continue
+    }
+  }
+  set span [clock_span [concat [list $driver] $loads]]
+  if { $span <= $clock_drive_span } {
+    continue
+  }
+  set name [$net getName]
+  insert_buffer -buffer_cell $clock_buffer -net [get_nets -of_objects [lindex [load_pins_of $loads] 0]] \
+    -load_pins [load_pins_of $loads] -location [lrange $driver 1 2] \
+    -buffer_name clock_drive_$clock_drive_index -net_name clock_drive_net_$clock_drive_index
+  puts [format "Clock drive %d: %s, %d loads over %.0f um" $clock_drive_index $name [llength $loads] $span]
+  incr clock_drive_index
+}
+estimate_parasitics -placement
+
+# Short leaves
+# Recursive halving along the longer side at the median pin.
+proc clock_groups { entries } {
+  if { [llength $entries] <= $::clock_leaf_size && [clock_span $entries] <= $::clock_leaf_span } {
+    return [list $entries]
+  }
+  set xs {}
+  set ys {}
+  foreach entry $entries {
+    lappend xs [lindex $entry 1]
+    lappend ys [lindex $entry 2]
+  }
+  set index [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2 }]
+  set sorted [lsort -real -index $index $entries]
+  set half [expr { [llength $sorted] / 2 }]
+  return [concat [clock_groups [lrange $sorted 0 [expr { $half - 1 }]]] [clock_groups [lrange $sorted $half end]]]
+}
+
+set clock_leaf_index 0
+foreach net [clock_nets] {
+  lassign [clock_net_pins $net] driver loads
+  if { $driver == {} || [llength $loads] < 2 } {
+    continue
+  }
+  set worst 0.0
+  foreach pin [load_pins_of $loads] {
+    set worst [expr { max($worst, [get_property $pin slew_max]) }]
+  }
+  if { $worst <= $clock_leaf_slew } {
+    continue
+  }
+  set groups [clock_groups $loads]
+  if { [llength $groups] < 2 } {
+    continue
+  }
+  set name [$net getName]
+  foreach group $groups {
+    set x 0.0
+    set y 0.0
+    foreach entry $group {
+      set x [expr { $x + [lindex $entry 1] / [llength $group] }]
+      set y [expr { $y + [lindex $entry 2] / [llength $group] }]
+    }
+    set pins [load_pins_of $group]
+    insert_buffer -buffer_cell $clock_buffer -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
+      -location [list $x $y] -buffer_name clock_leaf_$clock_leaf_index -net_name clock_leaf_net_$clock_leaf_index
+    incr clock_leaf_index
+  }
+  puts [format "Clock leaves: %s, %.1f ps at the slow corner, %d pins in %d groups" \
+    $name $worst [llength $loads] [llength $groups]]
+}
+estimate_parasitics -placement
+puts "Clock drive buffers: $clock_drive_index, leaf buffers: $clock_leaf_index"
