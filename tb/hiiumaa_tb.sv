@@ -127,6 +127,8 @@ module hiiumaa_tb;
   bit outputs_judged = 0;
   bit register_in_reset = 1'b1;
   bit ready_reported = 0;
+  bit ack_ready_reported = 0;
+  int ack_ready_wait = 0;
   int edge_count = 0;
   int north_edges = 0;
 
@@ -429,6 +431,14 @@ module hiiumaa_tb;
       ack_data = ack;
     end
 
+    // ack_ready rises with cmd_ready
+    if (ready_reported && !ack_ready_reported && !core_in_reset) begin
+      if (ack_ready)
+        ack_ready_reported = 1'b1;
+      else if (++ack_ready_wait > 2)
+        fail("ack_ready still low two cycles after cmd_ready rose at the end of a core reset");
+    end
+
     // descriptors accepted
     chk_ready = !chk_hold && east_random.chance(chk_ready_per_thousand);
 
@@ -645,6 +655,8 @@ module hiiumaa_tb;
     north_sample_valid = 1'b0;
     east_sample_valid = 1'b0;
     ready_reported = 1'b0;
+    ack_ready_reported = 1'b0;
+    ack_ready_wait = 0;
     model.core_reset_asserted(by_pin);
     model.register_held = by_pin;
     chunk_banks.delete();
@@ -1044,11 +1056,12 @@ module hiiumaa_tb;
     open_window();
 
     // Retirement follows allocation by a fixed distance, so the context bank of the next allocation
-    // meets the retiring one at every distance modulo four in turn.
+    // meets the retiring one at every distance modulo four in turn. The window runs long enough for
+    // every ID to be acknowledged with each generation from 0 to 8.
     for (int latency = 70; latency < 74; latency++) begin
       ack_latency_low = latency;
       ack_latency_high = latency;
-      wait_edges(800);
+      wait_edges(2400);
     end
     edges = edge_count - window_start_edge;
     chunk_rate = per_kcycle(chunks_taken - window_chunks, edges);
@@ -1488,6 +1501,9 @@ module hiiumaa_tb;
     int steps_high;
     cost_vector_t costs;
     int distance;
+    int row;
+    int aged_groups[$];
+    descriptor_t aged_chunk[$];
 
     power_up_begin();
     register_write(ADDRESS_AGE_INTERVAL, 8);
@@ -1577,6 +1593,36 @@ module hiiumaa_tb;
     if (distance < (steps_low - 1) * ROWS * 8 - 10 || distance > steps_high * ROWS * 8 + 120)
       fail($sformatf("slot 0 of group %0d came back %0d edges after its cost settled; %0d to %0d aging steps of %0d edges were due",
                      group, distance, steps_low, steps_high, ROWS * 8));
+
+    // Every bank ages every row. Two groups of each bank, on complementary rows, have slot 0 raised to 40
+    // and then wait two to three aging steps, after which slot 0 is at most 29 and must win against slot 1
+    // at load 37. A row address bit held at either value leaves one of the two groups unaged.
+    stop_traffic();
+    quiesce();
+    aged_groups.delete();
+    for (int bank = 0; bank < BANKS; bank++) begin
+      do
+        row = random.below(ROWS);
+      while (!distinct_links(row * BANKS + bank, model.seed_register) ||
+             !distinct_links((ROWS - 1 - row) * BANKS + bank, model.seed_register));
+      aged_groups.push_back(row * BANKS + bank);
+      aged_groups.push_back((ROWS - 1 - row) * BANKS + bank);
+    end
+    foreach (aged_groups[i]) begin
+      inject(cost_ack(aged_groups[i], 0, 1'b1, 3));
+      inject(cost_ack(aged_groups[i], 0, 1'b1, 3));
+    end
+    wait_acks_sent();
+    wait_edges(2 * ROWS * 8 + 200);
+    foreach (aged_groups[i]) begin
+      for (int slot = 0; slot < SLOTS; slot++)
+        send_load(link_of(aged_groups[i], slot, model.seed_register), slot == 0 ? 0 : slot == 1 ? 37 : 255);
+      wait_edges(8);
+      send_alone(aged_groups[i], 0, aged_chunk);
+      if (aged_chunk[0].slot != 0)
+        fail($sformatf("group %0d took slot %0d after two sweeps of aging; slot 0, raised to 40, should have aged below slot 1's 37",
+                       aged_groups[i], aged_chunk[0].slot));
+    end
     stop_traffic();
     quiesce();
     check_counters(1'b1);
@@ -1733,6 +1779,24 @@ module hiiumaa_tb;
     wait_ready();
     group = random.below(GROUPS);
 
+    // free_id_acknowledged: with the first few IDs given since the reset, an acknowledgment to any ID that
+    // is not in use is stale, although it carries the generation that the ID will be given with
+    kept.delete();
+    for (int i = 0; i < 6; i++) begin
+      send_alone(group, 0, chunks);
+      kept.push_back(chunks[0]);
+    end
+    for (int id = 0; id < MESSAGES; id++)
+      if (!model.id_outstanding[id] && (id - model.last_given + MESSAGES) % MESSAGES > 4) begin
+        copy = make_ack(kept[0], 1'b0, 0);
+        copy.id = id;
+        copy.generation = model.id_generation[id];
+        inject(copy);
+      end
+    wait_acks_sent();
+    acknowledge_all(kept);
+    wait_completions();
+
     // table_check_at_entry: a duplicate in the next cycle, and after one idle cycle
     for (int gap = 0; gap < 2; gap++) begin
       send_alone(group, 0, chunks);
@@ -1820,6 +1884,9 @@ module hiiumaa_tb;
     inject(copy);
     wait_completions();
     for (int reuse = 1; reuse <= 15; reuse++) begin
+      // on odd reuses the free list hands the ID back to an idle chunker
+      if (reuse % 2 == 1)
+        wait_edges(100);
       send_alone(group, 0, later);
       if (later[0].id != free_id || later[0].generation != (start_generation + reuse) % GENERATIONS)
         fail($sformatf("bench: with one ID free, message took id %0d generation %0d, expected id %0d generation %0d",
@@ -2032,6 +2099,8 @@ module hiiumaa_tb;
     int ack_rate;
     longint edges;
     int latencies;
+    int lowest_chunk_rate;
+    int lowest_ack_rate;
 
     power_up_begin();
     register_write(ADDRESS_AGE_INTERVAL, 65535);
@@ -2113,30 +2182,35 @@ module hiiumaa_tb;
     probe_costs(group);
     quiesce();
 
-    // selector and feedback on one bank every cycle
+    // selector and feedback on one bank every cycle, in each bank in turn
     fabric_on = 1'b1;
     ack_in_order = 1'b1;
     ack_bank_avoid = 1'b0;
     ack_latency_low = 24;
     ack_latency_high = 24;
-    bank = random.below(BANKS);
-    for (int i = 0; i < 400; i++)
-      send_command(make_command(random.below(ROWS) * BANKS + bank, 0));
-    wait_edges(300);
-    open_window();
-    for (int i = 0; i < 2000; i++) begin
-      if (command_queue.size() < 8)
-        send_command(make_command(random.below(ROWS) * BANKS + bank, 0));
-      wait_edges(1);
+    lowest_chunk_rate = 1000;
+    lowest_ack_rate = 1000;
+    for (bank = 0; bank < BANKS; bank++) begin
+      for (int i = 0; i < 1100; i++) begin
+        if (i == 300)
+          open_window();
+        if (command_queue.size() < 8)
+          send_command(make_command(random.below(ROWS) * BANKS + bank, 0));
+        wait_edges(1);
+      end
+      edges = edge_count - window_start_edge;
+      chunk_rate = per_kcycle(chunks_taken - window_chunks, edges);
+      ack_rate = per_kcycle(acks_taken - window_acks, edges);
+      if (chunk_rate < 400 || ack_rate < 400)
+        fail($sformatf("with selector and feedback on bank %0d, %0d chunks and %0d acknowledgments per 1,000 cycles; one side starves",
+                       bank, chunk_rate, ack_rate));
+      if (chunk_rate < lowest_chunk_rate)
+        lowest_chunk_rate = chunk_rate;
+      if (ack_rate < lowest_ack_rate)
+        lowest_ack_rate = ack_rate;
     end
-    edges = edge_count - window_start_edge;
-    chunk_rate = per_kcycle(chunks_taken - window_chunks, edges);
-    ack_rate = per_kcycle(acks_taken - window_acks, edges);
-    $display("FIGURE conflict_chunks_per_kcycle %0d", chunk_rate);
-    $display("FIGURE conflict_acks_per_kcycle %0d", ack_rate);
-    if (chunk_rate < 400 || ack_rate < 400)
-      fail($sformatf("with selector and feedback on one bank, %0d chunks and %0d acknowledgments per 1,000 cycles; one side starves",
-                     chunk_rate, ack_rate));
+    $display("FIGURE conflict_chunks_per_kcycle %0d", lowest_chunk_rate);
+    $display("FIGURE conflict_acks_per_kcycle %0d", lowest_ack_rate);
     quiesce();
     check_counters(1'b1);
     finish_run();
@@ -2154,6 +2228,8 @@ module hiiumaa_tb;
   endtask
 
   task automatic run_config();
+    real configuration_wait_start;
+
     power_up_begin();
     power_up_end();
     ll_per_thousand = 200;
@@ -2183,6 +2259,26 @@ module hiiumaa_tb;
     reset_register_port_for(12.0);
     check_configuration_registers();
     wait_edges(200);
+
+    // The core leaves its reset while the register port is still held, so no configuration can be sent,
+    // and it must not become ready until the port is released.
+    @(negedge reg_clk);
+    #0.1;
+    register_reset_assert();
+    core_reset_assert();
+    #(30.0 - 0.05);
+    core_reset_release();
+    configuration_wait_start = $realtime;
+    while (!model.clock_started || edge_count < model.first_edge + 3 * CLEAR_EDGES) begin
+      #5.0;
+      if (cmd_ready)
+        fail("cmd_ready rose while the register port was in reset and could not send the configuration");
+      if ($realtime - configuration_wait_start > 6000.0)
+        fail("bench: the core clock did not restart within 6 us with the register port in reset");
+    end
+    register_reset_release();
+    wait_ready();
+    check_configuration_registers();
     calibrate_aging();
     random_traffic(800);
     stop_traffic();
