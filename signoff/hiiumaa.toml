@@ -71,6 +71,13 @@ to = ["u_spray.rst_n", "u_spray.rst_raw_n"]
 reason = "the partition releases its own resets through synchronizers, which its own sign-off checks"
 
 [[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_spray.scan_in"]
+modes = ["func"]
+reason = "the scan inputs go straight to the partition's chains, which take them only in shift, when scan_en selects the scan path"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_clock_reset.u_pll.lock"]
 to = ["u_reg_block.u_lock_sync.*"]

@@ -8,18 +8,17 @@ command -v sta > /dev/null || fail "sta not found"
 mkdir -p $out
 kit=$FLOW_HOME/platforms/asap7/lib/NLDM
 sdc_dir=${SDC_DIR:-constraints}
-abstract=${ABSTRACT_DIR:-build/spray_core/abstract}
 
 # Inputs and views by level
-# At the top the partition is its abstract, since its own tree is measured in
-# its own sessions.
+# The top is linked flat with the partition's netlist and parasitics, as the
+# sign-off times it. The abstract is cut from the placed partition and does
+# not carry its final clock tree.
 declare -A netlist spef macro_libs
 netlist[hiiumaa]=${TOP_NETLIST:-build/hiiumaa/final.v}
 netlist[spray_core]=${PARTITION_NETLIST:-build/spray_core/final.v}
 spef[hiiumaa]=${TOP_SPEF:-build/hiiumaa/final.spef}
 spef[spray_core]=${PARTITION_SPEF:-build/spray_core/final.spef}
-macro_libs[hiiumaa]="$kit/fakeregfile_128x64.lib $kit/fakeram7_256x32.lib macros/pll800/pll800_%corner%.lib
-$abstract/spray_core_%corner%.lib"
+macro_libs[hiiumaa]="$kit/fakeregfile_128x64.lib $kit/fakeram7_256x32.lib macros/pll800/pll800_%corner%.lib"
 macro_libs[spray_core]="$kit/fakeregfile_128x64.lib"
 
 # Limits by corner
@@ -32,6 +31,10 @@ limit[ff]=${CLOCK_SLEW_LIMIT_FF_PS:-}
 levels=(${CLOCK_SLEW_LEVELS:-spray_core hiiumaa})
 modes=(func shift)
 corners=(ss tt ff)
+
+# A session takes about a minute, so one that runs past the timeout is
+# stopped and fails.
+session_timeout=${SESSION_TIMEOUT:-1200}
 
 # Broken copy
 # Every clock-tree buffer of the partition is swapped for the weakest hold
@@ -59,11 +62,16 @@ for level in "${levels[@]}"; do
       log=$out/${level}_${mode}_$corner.log
       CORNER=$corner LEVEL=$level MODE=$mode LIMIT_PS=${limit[$corner]} NETLIST=${netlist[$level]} \
       SPEF=${spef[$level]} SDC_FILE=$sdc MACRO_LIBS="${macro_libs[$level]}" \
-        timeout ${SESSION_TIMEOUT:-3600} sta -no_init -no_splash -exit tests/targets/clock_slew.tcl > $log 2>&1
+      TOP_NETLIST=${netlist[hiiumaa]} PARTITION_NETLIST=${netlist[spray_core]} \
+      TOP_SPEF=${spef[hiiumaa]} PARTITION_SPEF=${spef[spray_core]} \
+        timeout $session_timeout sta -no_init -no_splash -threads 4 -exit tests/targets/clock_slew.tcl > $log 2>&1
       status=$?
       sessions=$((sessions + 1))
       line=$(grep -E "^(PASS|FAIL|REPORT) $check" $log | tail -1)
-      if [ -z "$line" ]; then
+      if [ $status -eq 124 ]; then
+        last=$(grep "^$check: " $log | tail -1)
+        line="FAIL $check $level $mode $corner: sta did not finish within $session_timeout s (last step: ${last:-none}, log $log)"
+      elif [ -z "$line" ]; then
         line="FAIL $check $level $mode $corner: no verdict from sta (log $log)"
       elif [ $status -ne 0 ] && [[ $line != FAIL* ]]; then
         line="FAIL $check $level $mode $corner: sta exited with $status (log $log)"

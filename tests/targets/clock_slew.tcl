@@ -6,25 +6,32 @@ set level $::env(LEVEL)
 set mode $::env(MODE)
 set label "$level $mode $corner"
 
-foreach variable {NETLIST SPEF SDC_FILE} {
-  need_file $::env($variable)
-}
-read_verilog $::env(NETLIST)
-if { ![link_design $level] } {
-  puts "FAIL $check $label: $level does not link"
-  exit 1
-}
-read_spef $::env(SPEF)
+# Design
+# The top is read flat, with the partition's netlist and parasitics under
+# u_spray, and the partition on its own.
+if { $level == "hiiumaa" } {
+  source $::env(PROJECT_DIR)/tests/targets/flat_design.tcl
+} else {
+  foreach variable {NETLIST SPEF SDC_FILE} {
+    need_file $::env($variable)
+  }
+  read_verilog $::env(NETLIST)
+  if { ![link_design $level] } {
+    puts "FAIL $check $label: $level does not link"
+    exit 1
+  }
+  read_spef $::env(SPEF)
 
-# Constraints
-set ::clock_tree_built 1
-sta::redirect_string_begin
-read_sdc $::env(SDC_FILE)
-set sdc_log [sta::redirect_string_end]
-puts -nonewline $sdc_log
-if { [regexp -line {^Warning \d+: .*(not found|no valid objects).*$} $sdc_log line] } {
-  puts "FAIL $check $label: $::env(SDC_FILE) names an object that the netlist lacks ($line)"
-  exit 1
+  # Constraints
+  set ::clock_tree_built 1
+  sta::redirect_string_begin
+  read_sdc $::env(SDC_FILE)
+  set sdc_log [sta::redirect_string_end]
+  puts -nonewline $sdc_log
+  if { [regexp -line {^Warning \d+: .*(not found|no valid objects).*$} $sdc_log line] } {
+    puts "FAIL $check $label: $::env(SDC_FILE) names an object that the netlist lacks ($line)"
+    exit 1
+  }
 }
 
 # Limit
@@ -59,7 +66,7 @@ foreach port [get_ports *] {
   lappend candidates [sta::get_port_pin $port]
 }
 foreach pin $candidates {
-  if { ![sta::is_clock $pin] } {
+  if { [get_property $pin is_hierarchical] || ![sta::is_clock $pin] } {
     continue
   }
   set slew [get_property $pin slew_max]

@@ -13,6 +13,10 @@ partition_netlist=${PARTITION_NETLIST:-build/spray_core/final.v}
 modes=(func shift)
 corners=(ss ff)
 
+# A session reads, links and times the flat layout in about a minute, so one
+# that runs past the timeout is stopped and fails.
+session_timeout=${SESSION_TIMEOUT:-1200}
+
 # Broken copy
 # Every LVT and SLVT cell of the partition is swapped for its RVT twin, which
 # is slower at the same footprint. Setup at SS in the functional mode must
@@ -37,11 +41,14 @@ for mode in "${modes[@]}"; do
     CHECK=$check CORNER=$corner MODE=$mode TOP_NETLIST=$top_netlist PARTITION_NETLIST=$partition_netlist \
     TOP_SPEF=${TOP_SPEF:-build/hiiumaa/final.spef} PARTITION_SPEF=${PARTITION_SPEF:-build/spray_core/final.spef} \
     SDC_FILE=$sdc MACRO_LIBS="$kit/fakeregfile_128x64.lib $kit/fakeram7_256x32.lib macros/pll800/pll800_%corner%.lib" \
-      timeout ${SESSION_TIMEOUT:-3600} sta -no_init -no_splash -threads 4 -exit tests/targets/flat_timing.tcl > $log 2>&1
+      timeout $session_timeout sta -no_init -no_splash -threads 4 -exit tests/targets/flat_timing.tcl > $log 2>&1
     status=$?
     sessions=$((sessions + 1))
     lines=$(grep -E "^(PASS|FAIL) $check" $log)
-    if [ -z "$lines" ]; then
+    if [ $status -eq 124 ]; then
+      last=$(grep "^$check: " $log | tail -1)
+      lines="FAIL $check $mode $corner: sta did not finish within $session_timeout s (last step: ${last:-none}, log $log)"
+    elif [ -z "$lines" ]; then
       lines="FAIL $check $mode $corner: no verdict from sta (log $log)"
     elif [ $status -ne 0 ] && ! grep -q "^FAIL" <<< "$lines"; then
       lines="FAIL $check $mode $corner: sta exited with $status (log $log)"

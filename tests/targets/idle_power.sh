@@ -21,22 +21,6 @@ for file in "$top_netlist" "$partition_netlist" "$top_spef" "$partition_spef" "$
 done
 mkdir -p $out
 
-# Broken copy
-# Every clock gate's enable is tied high, as if the gating had been lost in
-# synthesis. The idle window then clocks every register, and the check must
-# fail on the ratio.
-if [ $variant = broken ]; then
-  for level in top partition; do
-    source_netlist=$([ $level = top ] && echo "$top_netlist" || echo "$partition_netlist")
-    perl -pe 's/^(\s*ICGx\w+_ASAP7_75t_\w+\s+\S+\s*\(\.ENA\()[^)]*\)/${1}1\x27b1)/' "$source_netlist" > $out/$level.v
-    gates=$(grep -c "ENA(1'b1)" $out/$level.v || true)
-    [ "$gates" -gt 0 ] || fail "no clock gate enable could be tied in $source_netlist"
-    echo "$check: $gates clock gate enables tied high in the $level netlist"
-  done
-  top_netlist=$out/top.v
-  partition_netlist=$out/partition.v
-fi
-
 # Cell models
 # Liberty functions give the models, as in the scan check. The clock gate is
 # the project's own model, and the LVT and SLVT cells are the RVT ones renamed.
@@ -70,17 +54,20 @@ if [ ! -s $cells/SL_gate.sv ]; then
 fi
 
 # Compile
-# The simulation is built again only when a source changes.
+# The simulation is built again only when a source or an option changes.
+# Yosys names most nets and cells with a leading underscore, which Verilator
+# leaves out of the dump unless told, and read_vcd would then find activity
+# on fewer than half the pins.
 sources=($cells/*_cells.v $cells/*_gate.sv $cells/physical.v macros/pll800/pll800.v macros/sram/fakeregfile_128x64.v
   macros/sram/fakeram7_256x32.v "$partition_netlist" "$top_netlist" model/hiiumaa_model.sv tb/hiiumaa_tb.sv
   tests/targets/power_bench.sv)
-sha256sum "${sources[@]}" | awk '{ print $1 }' | sha256sum > $out/sources.sha.new
+compile_options=(--binary --timing --trace --trace-underscore -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN
+  --x-assign unique --x-initial unique --top-module power_bench)
+(sha256sum "${sources[@]}" | awk '{ print $1 }'; echo "${compile_options[*]}") | sha256sum > $out/sources.sha.new
 if ! cmp -s $out/sources.sha.new $out/sources.sha || [ ! -x $out/obj/power_sim ]; then
   rm -rf $out/obj $out/sources.sha
   started=$SECONDS
-  if ! verilator --binary --timing --trace -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
-       --x-assign unique --x-initial unique --top-module power_bench --Mdir $out/obj -o power_sim \
-       "${sources[@]}" > $out/compile.log 2>&1; then
+  if ! verilator "${compile_options[@]}" --Mdir $out/obj -o power_sim "${sources[@]}" > $out/compile.log 2>&1; then
     grep -E '%Error' $out/compile.log | head -10
     fail "compile error (log $out/compile.log)"
   fi
@@ -107,6 +94,16 @@ idle_from=$(figure idle_start_ns)
 idle_to=$(figure idle_end_ns)
 load_from=$(figure load_start_ns)
 load_to=$(figure load_end_ns)
+
+# Broken input
+# The idle window is dumped from the full-load window, as if the bench had
+# never gone idle. The ratio is then 100%, and the check must fail on it.
+# Tying the clock gates on instead would load every gated register on
+# every edge and stop the workload itself.
+if [ $variant = broken ]; then
+  idle_from=$load_from
+  idle_to=$load_to
+fi
 echo "$check: idle window $idle_from to $idle_to ns, load window $load_from to $load_to ns"
 
 # Window dumps
@@ -126,29 +123,57 @@ for window in idle load; do
     fail "no $window dump (log $out/dump_$window.log)"
 done
 
+# Real variables
+# read_vcd has no case for a real value and takes an identifier that begins
+# with '#' for a time stamp, so it stops on the bench's real variables. We
+# drop them from the dumps, since no cell pin carries one.
+for window in idle load; do
+  sed -i -E '/^\s*\$var real /d; /^r/d' $out/$window.vcd || fail "cannot edit the $window dump"
+done
+
 # Power
+# Each window's session reads the flat layout and its dump in about 80 s,
+# so one that runs past the timeout is stopped and fails.
+session_timeout=${SESSION_TIMEOUT:-1200}
 pids=()
 for window in idle load; do
   CHECK=$check CORNER=tt WINDOW=$window VCD_FILE=$out/$window.vcd TOP_NETLIST=$top_netlist \
   PARTITION_NETLIST=$partition_netlist TOP_SPEF=$top_spef PARTITION_SPEF=$partition_spef SDC_FILE=$sdc \
   MACRO_LIBS="$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
 $FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x32.lib macros/pll800/pll800_tt.lib" \
-    timeout ${SESSION_TIMEOUT:-3600} sta -no_init -no_splash -exit tests/targets/window_power.tcl > $out/power_$window.log 2>&1 &
+    timeout $session_timeout sta -no_init -no_splash -exit tests/targets/window_power.tcl > $out/power_$window.log 2>&1 &
   pids+=($!)
 done
+statuses=()
 for pid in "${pids[@]}"; do
   wait $pid
+  statuses+=($?)
 done
-grep -h '^WINDOW' $out/power_idle.log $out/power_load.log
-read_power() {
-  local line
-  line=$(grep "^WINDOW $1 " $out/power_$1.log)
-  [ -n "$line" ] || fail "no power figure for the $1 window (log $out/power_$1.log)"
+
+# Figures of both windows
+# A window whose session failed, timed out or printed no number fails the
+# check here, before any ratio is formed.
+declare -A standard_cells
+index=0
+for window in idle load; do
+  log=$out/power_$window.log
+  status=${statuses[$index]}
+  index=$((index + 1))
+  if [ $status -eq 124 ]; then
+    last=$(grep "^$check: " $log | tail -1)
+    fail "sta did not finish the $window window within $session_timeout s (last step: ${last:-none}, log $log)"
+  fi
+  grep "^FAIL" $log && exit 1
+  line=$(grep "^WINDOW $window " $log)
+  [ -n "$line" ] || fail "no power figure for the $window window (log $log)"
+  [ $status -eq 0 ] || fail "sta exited with $status in the $window window (log $log)"
   echo "$line"
-}
-idle=($(read_power idle))
-load=($(read_power load))
-awk -v idle=${idle[3]} -v load=${load[3]} -v limit=$limit_pct -v variant=$variant '
+  value=$(awk '{ print $4 }' <<< "$line")
+  [[ $value =~ ^[0-9]+(\.[0-9]+)?([eE][-+]?[0-9]+)?$ ]] || fail "the $window window's standard-cell power '$value' is not a number (log $log)"
+  standard_cells[$window]=$value
+done
+
+awk -v idle=${standard_cells[idle]} -v load=${standard_cells[load]} -v limit=$limit_pct -v variant=$variant '
   BEGIN {
     if (load <= 0) {
       print "FAIL idle-power: full-load standard-cell power is zero"
@@ -157,6 +182,6 @@ awk -v idle=${idle[3]} -v load=${load[3]} -v limit=$limit_pct -v variant=$varian
     ratio = 100 * idle / load
     verdict = ratio <= limit ? "PASS" : "FAIL"
     printf "%s idle-power%s: idle %.3f mW is %.1f%% of full load %.3f mW (standard cells, TT, netlist activity), limit %s%%\n",
-      verdict, variant == "broken" ? " (clock gates tied on)" : "", idle, ratio, load, limit
+      verdict, variant == "broken" ? " (idle window under load)" : "", idle, ratio, load, limit
     exit verdict == "PASS" ? 0 : 1
   }'

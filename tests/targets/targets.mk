@@ -7,7 +7,6 @@ TARGET_TOP_SPEF ?= $(BUILD)/hiiumaa/final.spef
 TARGET_PARTITION_SPEF ?= $(BUILD)/spray_core/final.spef
 TARGET_TOP_ODB ?= $(BUILD)/hiiumaa/final.odb
 TARGET_PARTITION_ODB ?= $(BUILD)/spray_core/final.odb
-TARGET_ABSTRACT ?= $(BUILD)/spray_core/abstract
 TARGET_SDC_DIR ?= constraints
 TARGETS_BUILD := $(BUILD)/targets
 
@@ -19,8 +18,7 @@ CLOCK_SLEW_LIMIT_TT_PS ?= 60
 
 TARGET_ENV = PROJECT_DIR=$(PROJECT_DIR) FLOW_HOME=$(FLOW_HOME) \
   TOP_NETLIST=$(TARGET_TOP_NETLIST) PARTITION_NETLIST=$(TARGET_PARTITION_NETLIST) \
-  TOP_SPEF=$(TARGET_TOP_SPEF) PARTITION_SPEF=$(TARGET_PARTITION_SPEF) SDC_DIR=$(TARGET_SDC_DIR) \
-  ABSTRACT_DIR=$(TARGET_ABSTRACT)
+  TOP_SPEF=$(TARGET_TOP_SPEF) PARTITION_SPEF=$(TARGET_PARTITION_SPEF) SDC_DIR=$(TARGET_SDC_DIR)
 
 # Every check runs, and the target fails if any did.
 .PHONY: check-targets check-targets-negative
@@ -82,7 +80,7 @@ idle-power:
 
 idle-power-negative:
 	$(call expect_failure,$(TARGET_ENV) SDC=$(TARGET_SDC_DIR)/hiiumaa.sdc IDLE_LIMIT_PCT=$(IDLE_LIMIT_PCT) \
-	  OUT_DIR=$(TARGETS_BUILD)/idle-power bash tests/targets/idle_power.sh --broken,^FAIL idle-power \(clock gates tied on\))
+	  OUT_DIR=$(TARGETS_BUILD)/idle-power bash tests/targets/idle_power.sh --broken,^FAIL idle-power \(idle window under load\))
 
 # Clock-tree slew
 .PHONY: clock-slew clock-slew-negative

@@ -9,12 +9,15 @@ source $::env(PROJECT_DIR)/tests/targets/flat_design.tcl
 set window $::env(WINDOW)
 need_file $::env(VCD_FILE)
 read_vcd -scope power_bench/bench/dut $::env(VCD_FILE)
+progress "activity read"
 
 # Coverage of the dump
 set pins 0
 set annotated 0
+# A cell's internal pins (a flop's IQN, a clock gate's IQ) are in no netlist
+# and so in no dump, and are not counted.
 foreach pin [get_pins -hierarchical *] {
-  if { [get_property $pin is_hierarchical] } {
+  if { [get_property $pin is_hierarchical] || [get_property $pin direction] == "internal" } {
     continue
   }
   incr pins
