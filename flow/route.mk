@@ -139,5 +139,11 @@ views-spray_core: $(ABSTRACT)/spray_core_ff_latency.txt
 
 $(BUILD)/hiiumaa/6_cts.odb: $(ABSTRACT)/spray_core_ff_latency.txt
 
+# The top is floorplanned and placed on the routed views too. Without this,
+# one make from a clean checkout placed the top on the placement views, which
+# the routed ones then overwrote, and the next make built the top again.
+$(BUILD)/hiiumaa/stamps/floorplan.sha $(BUILD)/hiiumaa/stamps/global_place.sha \
+  $(BUILD)/hiiumaa/stamps/place.sha: $(ABSTRACT)/spray_core_ff_latency.txt
+
 .PHONY: route-all
 route-all: gds-spray_core views-spray_core gds-hiiumaa

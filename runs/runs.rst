@@ -90,3 +90,21 @@ its own record beside this file.
      - 0
      - 0
      - 7,381
+   * - route-3
+     - spray_core
+     - final, extracted
+     - +36
+     - 0
+     - +3.2
+     - 0
+     - 0
+     - 3,905
+   * - route-3
+     - hiiumaa
+     - final, extracted
+     - +29
+     - 0
+     - -0.1
+     - 0
+     - 0
+     - 7,552

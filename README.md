@@ -7,41 +7,44 @@ and retires a message once every chunk has been acknowledged. It is built in
 ASAP7 for 800 MHz from its own PLL, in two levels: the top `hiiumaa` and the
 hardened partition `spray_core`, with 20 SRAMs and the PLL.
 
-![Routed partition, run route-2](runs/images/route2_spray_core.png)
+![Routed partition, run route-3](runs/images/route3_spray_core.png)
 
-The design is **not signed off**. In run route-2 the partition's full
-sign-off gives SIGNOFF OPEN with 26 checks passed and one open item, the scan
-enable's port buffer. The top's first full sign-off gives SIGNOFF FAIL with 22
-checks passed: it misses hold by up to 17 ps at FF on memory inputs, hold in
-shift on the register port's scan hops, clock slew at TT, and port buffers on
-the nets that pass into the partition. Every miss stands in
-`signoff/pending` with its figure.
+The partition `spray_core` is **signed off**: its full `signoff run` in run
+route-3 gives SIGNOFF PASS with 28 checks passed. The design as a whole is
+**not signed off**. The top's full sign-off in route-3 passes 24 checks, and
+its remaining misses stand in `signoff/pending`: shift-mode hold between the
+register and core clocks (up to 90 ps on a few paths), 0.3 ps of hold at FF
+on two pass-through inputs, three port registers over the port skew limit,
+and the pass-through ports without buffers at the top. Of the project's own
+target checks, idle power, flat hold at FF and clock slew at the first buffer
+behind some clock gates are missed.
 
-![Routed top level, run route-2](runs/images/route2_hiiumaa.png)
+![Routed top level, run route-3](runs/images/route3_hiiumaa.png)
 
 ## Targets and results
 
-Figures come from the commit that adds run route-2 (runs place-2, route-2,
-and the sign-off runs of that commit), unless the source says otherwise.
+Figures come from run route-3, built at commits 0033849 and 985b6ec, with
+sign-off and the own checks at commit 3561867, unless the source says
+otherwise.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Main clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.25 ns | +40.8 ps (spray_core, sign-off); +14.3 ps (hiiumaa, sign-off) | route-2 |
-| Hold at SS and FF, 8 ps uncertainty | 0 ps | +1.3 ps (spray_core, sign-off, both modes); -17.3 ps (hiiumaa at FF, 24 memory inputs), -462 ps (hiiumaa in shift, 14 scan hops from reg_clk registers) | route-2 |
-| Chunks per 1,000 cycles | at least 977 | 985 (sustained workload), 987 (one-chunk messages) | bench, route-2 sign-off |
-| Acknowledgments per 1,000 cycles | at least 977 | 984 (sustained workload), 987 (one-chunk messages) | bench, route-2 sign-off |
+| Main clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.25 ns | +37.2 ps (spray_core, sign-off); +30.3 ps (hiiumaa, sign-off); +32.6 ps (flat) | route-3 |
+| Hold at SS and FF, 8 ps uncertainty | 0 ps | +3.2 ps (spray_core, sign-off, both modes); -0.3 ps (hiiumaa at FF, 2 pass-through inputs), -90 ps (hiiumaa in shift, 4 paths at SS); -15.6 ps (flat, FF, 140 endpoints in the partition) | route-3 |
+| Chunks per 1,000 cycles | at least 977 | 985 (sustained workload), 987 (one-chunk messages) | bench, route-3 sign-off |
+| Acknowledgments per 1,000 cycles | at least 977 | 984 (sustained workload), 987 (one-chunk messages) | bench, route-3 sign-off |
 | Command to first chunk | at most 10 cycles | 7 cycles | bench `test=conflicts` |
 | Acknowledgment to selection | within 6 cycles | 6 cycles | bench `test=conflicts` |
 | Outline | 1.6:1 | 234.144 x 146.34 um (1.6000) | place-2 |
-| Utilization, flat | 52% at RTL freeze | 56.0% (cells and taps with the macros, over the core); 43.8% (standard cells over the core less the macros) | `make flat-utilization`, route-2 |
-| SLVT share | at most 32% of cells | 8.5% (6,071 of 71,724 cells) | `make slvt-share`, route-2 |
-| Placed cells | about 48,000 | 56,804 (23,294 + 33,510) | place-2 |
-| Static IR drop | 0.5% partition, 2.0% top | 0.26% VDD and VSS (spray_core); 1.50% VDD, 1.65% VSS (hiiumaa) | route-2 |
-| Clock slew at TT | 60 ps | 37.7 ps (spray_core); 131 ps on 70 of 8,738 pins (hiiumaa) | route-2 |
-| DRC and LVS | clean | clean (spray_core and hiiumaa; the top's deck ran on 72 of 360 windows) | route-2 |
-| Power, workload at TT | | 98.8 mW (hiiumaa run), 29.7 mW (spray_core run) | route-2 |
-| Idle power | at most 15% of full load | not measured | |
-| Scan | eight chains through the partition | eight chains of 1,648 to 1,650 flops, shift simulation passes at both levels | `tests/scan`, route-2 |
+| Utilization, flat | 52% at RTL freeze | 56.5% (cells and taps with the macros, over the core); 44.3% (standard cells over the core less the macros) | `make flat-utilization`, route-3 |
+| SLVT share | at most 32% of cells | 8.1% (6,077 of 74,578 cells) | `make slvt-share`, route-3 |
+| Placed cells | about 48,000 | 74,578 standard cells after routing (28,151 + 46,427, with clock and hold buffers); 56,804 at placement | route-3, place-2 |
+| Static IR drop | 0.5% partition, 2.0% top | 0.24% (spray_core); 1.49% VDD, 1.65% VSS (hiiumaa) | route-3 |
+| Clock slew at TT | 60 ps | register clock pins 43.4 ps (spray_core), 56.4 ps (hiiumaa); first buffers behind some clock gates up to 88 ps (spray_core) and 132 ps (hiiumaa) | sign-off and `make clock-slew`, route-3 |
+| DRC and LVS | clean | clean (spray_core and hiiumaa) | route-3 |
+| Power, workload at TT | | 69.3 mW (hiiumaa run), 29.7 mW (spray_core run) | route-3 |
+| Idle power | at most 15% of full load | 17.8% (2.19 of 12.29 mW of standard cells at TT) | `make idle-power`, route-3 |
+| Scan | eight chains through the partition | eight chains of 1,648 to 1,650 flops, each entering the partition first | `tests/scan`, route-3 |
 
 ## RTL freeze
 
@@ -59,71 +62,66 @@ Closed:
 - Full-size RTL of both levels, PLL views, memory models and cell wrappers.
 - The self-checking testbench: all twelve runs pass in sign-off, and in RTL
   from five random starts, all ones and all zeros.
-- Gate-level simulation from random starts (the core reset now clears a
-  synchronizer of its own from `core_rst_n`, at the top and in the
-  partition).
-- Coverage (100% of lines, 99.3% and 99.6% of branches) and mutants (90%)
-  in the route-2 sign-off runs of both levels.
+- Gate-level simulation from random starts at both levels.
+- Coverage (100% of lines, 99.6% of branches at the top) and mutants (top
+  100% and 95%, partition 90% and 85%) in the route-3 sign-off runs.
 - The four-state reset check (`make fourstate`, and its negative run).
 - Synthesis, floorplan, power grid, scan flops and chains, placement, clock
   tree, routing and GDS at both levels, with the floorplan check and the
   scan shift simulation passing.
-- The partition's timing in both modes at every corner, its IR drop, clock
-  and signal slew, gate-level simulation, DRC and LVS in sign-off.
-- At the top in sign-off: setup at every corner, IR drop, gate-level
-  simulation, DRC, LVS, routing, power and the crossings (after the entry
-  fix noted in run route-2).
+- The partition: SIGNOFF PASS in route-3, recorded in `runs/signoff.csv`.
+- At the top in sign-off: setup at every corner, IR drop, clock slew at the
+  register pins, signal slew, gate-level simulation, DRC, LVS, routing,
+  power, equivalence with the RTL, crossings and the partition's level.
+- Own target checks run on the final netlists and produce figures, each in
+  about a minute a session; each was seen to fail on a broken input.
+- Hold exceptions inside one clock each have a proof or an assertion
+  (`doc/constraints.rst`).
 
 Open:
 
-- The partition's scan enable has no port buffer in route-2
-  (`signoff/pending`). Global placement now inserts one; that was checked
-  through the partition's placement only, and both levels still have to be
-  built again with it.
-- The top's sign-off misses in `signoff/pending`: hold at FF on 24 memory
-  inputs (up to 17 ps) after detailed routing, hold in shift on 14 scan hops
-  and 33 outputs of the register port, clock slew at TT (70 pins, up to
-  131 ps) and signal slew at four clock-gate roots, one port register 0.03 ps
-  over the port skew limit, and the 353 pass-through ports without buffers.
-  Two rows start with `tool:`: `equiv` and `rtl` compare the partition's scan
-  inputs, which scan insertion rewires, as functional inputs.
-- A routed ECO stage (incremental global route, then detailed route) rerouted
-  every net with 288,260 violations after half a pass and was dropped. The
-  final stage's threshold swap mends hold only where a path has a gate.
-- The top's tree is balanced at SS against the partition's latency. Its root
-  stages gain about half as much at FF, so the pass-through inputs have no
-  hold margin to spare there.
-- Own target checks (`tests/targets`): `slvt-share` and `flat-utilization`
-  run and were seen to fail on broken inputs. `clock-slew` judges every pin
-  of the partition's tree at TT against 60 ps, and at the top it did not
-  finish. `flat-timing` and `idle-power` produced no figure: OpenSTA did not
-  finish reading the top's SDC on the flat netlist (its mean-arrival port
-  budgets) within 17 minutes.
+- The top's sign-off misses in `signoff/pending` (run route-3): hold in
+  shift on 4 paths at SS (up to 90 ps) and 61 at FF, between the register
+  and core clocks, which the flow does not repair, since it times shift
+  only in sign-off; 0.3 ps of hold at FF on two pass-through inputs; three
+  core clock port registers up to 92.7 ps from the mean, limit 62.5 ps,
+  since the split clock leaves give some registers an extra stage; and 353
+  pass-through ports without buffers at the top. `runs/signoff.csv` has no
+  row for the top yet.
+- Own checks that fail: idle power is 17.8% of full load (limit 15%); flat
+  timing misses hold at FF by 15.6 ps on 140 endpoints of the partition's
+  command buffer, where sign-off on the partition's timing view reads
+  -0.3 ps, and in shift as sign-off does; clock slew at TT exceeds 60 ps at
+  the first buffer behind 7 clock gates of the partition and 31 of the top.
+  The top's clock drive step (`clock_drive.tcl`) judges a gate's wire by
+  its span and is not applied in the partition.
+- `make signoff` from a clean checkout of 3561867 built both levels to GDS,
+  but it had placed the top on the partition's placement views, which the
+  routed views then overwrote, so the same command built the top again
+  before its sign-off. The top's placement now waits for the routed views
+  (`flow/route.mk`). That run's sign-off had not finished when these figures
+  were written; run route-3 above was built in the working build folder.
+- A routed ECO stage (incremental global route, then detailed route)
+  rerouted every net with 288,260 violations in route-2 and was dropped. The
+  final stage mends setup and hold by threshold swaps only.
 - The forwarded clocks' phase at both corners is not measured.
-- The partition's pass-through budgets were tried at 80 ps early for hold,
-  which cost 77 ps of setup, and stay at zero (run route-2).
-- `make signoff` is written and was not run from a clean checkout.
 - The outline of RTL freeze (below) is not yet applied to the floorplan.
 - The bench assumes bounds that the specification leaves open: at most 32
   decided descriptors waiting, at most 16 edges from an acknowledgment to its
   bank read, and at most 16 IDs found ahead by the free list.
+- The bench cannot see a clock gate held open (it reaches no signal inside
+  the design), so mutants that only do that survive: in the partition the
+  tagger gate's test pin and one slice gate's enable. Also surviving: the
+  context queue's full flag at the top (`context_store.sv:131`, whose stall
+  we found unobservable at the ports), the partition's raw reset
+  synchronizer and acknowledgment port reset (no effect from the top), the
+  arbitration term of an aging turn (`cost_slice.sv:65`, which needs a test
+  that predicts the arbitration state), and the inverted clock of one
+  link-load group's gate (which needs a load word timed two edges before a
+  decision).
 - `make abstract-spray_core` writes the placement views over the routed
   ones in the same folder, so the views must be written again with
   `make views-spray_core` after it.
-- A gate-level run of the route-1 netlist from an all-zero start raised
-  `chk_valid` before the core was ready. That start is not part of sign-off
-  and was not repeated on the route-2 netlist.
-- Mutant survivors that need better tests. At the top: the generation bit
-  of one message ID (`message_state.sv:83`), the ID compare of the hand-out
-  (`message_state.sv:43`), the context queue's full flag
-  (`context_store.sv:131`), and two clock-gate enables (`ack_input.sv:155`,
-  `chunker.sv:204`). In the partition: the configuration-loaded flag
-  (`spray_core.sv:201`), one aging row bit (`cost_slice.sv:89`), the
-  arbitration terms of the aging turn and the first conflict
-  (`cost_slice.sv:63`, `cost_slice.sv:65`), a slice clock-gate enable
-  (`spray_core.sv:346`), the acknowledgment port's reset
-  (`ack_input.sv:57`), and two clock-gate pins of the link-load groups and
-  the tagger (`clock_gate.sv:10`). These are from the route-1 commit.
 - The cell count is above the plan's 48,000, mostly in the top's message
   state (4-bit generation per ID) and free list.
 
