@@ -73,8 +73,9 @@ Closed:
 - At the top in sign-off: setup at every corner, IR drop, clock slew at the
   register pins, signal slew, gate-level simulation, DRC, LVS, routing,
   power, equivalence with the RTL, crossings and the partition's level.
-- Own target checks run on the final netlists and produce figures, each in
-  about a minute a session; each was seen to fail on a broken input.
+- Own target checks run on the final netlists and produce figures (each
+  sta session takes about a minute); each was seen to fail on a broken
+  input.
 - Hold exceptions inside one clock each have a proof or an assertion
   (`doc/constraints.rst`).
 
