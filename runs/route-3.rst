@@ -156,3 +156,12 @@ placement on, and the top's final stage read setup +41.9 ps and hold
 which the routed views overwrote before the tree; the second make of the
 same command therefore placed the top again, on the routed views. The top's
 floorplan and placement stamps now depend on the routed views.
+
+The second make's sign-off gave SIGNOFF PASS for the partition, within 2% of
+the figures recorded from the build folder, and SIGNOFF FAIL for the top with
+25 checks passed. The top's setup slack was +35.6 ps. Its misses were of the
+kinds listed above (shift hold -95.6 ps on 5 paths at SS, pass-through hold
+-1.9 ps at FF on 10 inputs, port skew 105.4 ps), and signal slew exceeded
+320 ps on 85 pins, up to 474 ps at message-state value registers, which the
+build folder's top passed. Power on the workload was 99.0 mW. The own target
+checks of that build had not finished when this record was written.

@@ -96,12 +96,18 @@ Open:
   the first buffer behind 7 clock gates of the partition and 31 of the top.
   The top's clock drive step (`clock_drive.tcl`) judges a gate's wire by
   its span and is not applied in the partition.
-- `make signoff` from a clean checkout of 3561867 built both levels to GDS,
-  but it had placed the top on the partition's placement views, which the
-  routed views then overwrote, so the same command built the top again
-  before its sign-off. The top's placement now waits for the routed views
-  (`flow/route.mk`). That run's sign-off had not finished when these figures
-  were written; run route-3 above was built in the working build folder.
+- `make signoff` from a clean checkout of 3561867 (empty build folder and
+  home) built both levels to GDS and signed them off. It had first placed
+  the top on the partition's placement views, which the routed views then
+  overwrote, so the same command built the top again; the top's placement
+  now waits for the routed views (`flow/route.mk`). The partition gave
+  SIGNOFF PASS within 2% of its recorded figures. The top gave SIGNOFF FAIL
+  with 25 checks passed: setup +35.6 ps, the same kinds of misses as
+  route-3 (shift hold -95.6 ps on 5 paths at SS, pass-through hold -1.9 ps
+  at FF on 10 inputs, port skew 105.4 ps), and signal slew over 320 ps on 85
+  pins (474 ps at message-state value registers), which route-3 passed. Its
+  placement differs from the build folder's, and the repair of that slew is
+  not robust; the own checks of that run had not finished at landing.
 - A routed ECO stage (incremental global route, then detailed route)
   rerouted every net with 288,260 violations in route-2 and was dropped. The
   final stage mends setup and hold by threshold swaps only.
