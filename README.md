@@ -42,7 +42,7 @@ otherwise.
 | Static IR drop | 0.5% partition, 2.0% top | 0.24% (spray_core); 1.49% VDD, 1.65% VSS (hiiumaa) | route-3 |
 | Clock slew at TT | 60 ps | register clock pins 43.4 ps (spray_core), 56.4 ps (hiiumaa); first buffers behind some clock gates up to 88 ps (spray_core) and 132 ps (hiiumaa) | sign-off and `make clock-slew`, route-3 |
 | DRC and LVS | clean | clean (spray_core and hiiumaa) | route-3 |
-| Power, workload at TT | | 69.3 mW (hiiumaa run), 29.7 mW (spray_core run) | route-3 |
+| Power, workload at TT | | 69.3 mW (hiiumaa run; 99.0 mW in the clean build and 98.8 mW in route-2, a difference not yet explained), 29.7 mW (spray_core run) | route-3 |
 | Idle power | at most 15% of full load | 17.8% (2.19 of 12.29 mW of standard cells at TT) | `make idle-power`, route-3 |
 | Scan | eight chains through the partition | eight chains of 1,648 to 1,650 flops, each entering the partition first | `tests/scan`, route-3 |
 
