@@ -26,6 +26,8 @@ PLACE_DENSITY_spray_core := 0.72
 PLACE_DENSITY_hiiumaa := 0.62
 SDC_spray_core ?= constraints/spray_core.sdc
 SDC_hiiumaa ?= constraints/hiiumaa.sdc
+SHIFT_SDC_spray_core ?= constraints/spray_core_shift.sdc
+SHIFT_SDC_hiiumaa ?= constraints/hiiumaa_shift.sdc
 
 # Content stamps
 # A stamp is rewritten only when the hash of its inputs changes. The build

@@ -35,23 +35,26 @@ set core [at_mean_arrival core_clk]
 
 # Commands, chunks, acknowledgments and link load
 # These pass straight through the top, so each budget is the top's plus 50 ps for its port buffer and the wire to our pin.
+# Flat timing of route-3 at the fast corner read hold at our command registers 15.6 ps worse than this level alone did,
+# where the top's tree reaches our pin later than its own registers at that corner. Hold is therefore repaired against
+# inputs that arrive 20 ps before the reference.
 set_input_delay {*}$core -max 650 [get_ports {cmd_valid cmd_data[*]}]
-set_input_delay {*}$core -min 0 [get_ports {cmd_valid cmd_data[*]}]
+set_input_delay {*}$core -min -20 [get_ports {cmd_valid cmd_data[*]}]
 set_output_delay {*}$core -max 650 [get_ports cmd_ready]
 set_output_delay {*}$core -min 0 [get_ports cmd_ready]
 
 set_input_delay {*}$core -max 550 [get_ports chk_ready]
-set_input_delay {*}$core -min 0 [get_ports chk_ready]
+set_input_delay {*}$core -min -20 [get_ports chk_ready]
 set_output_delay {*}$core -max 550 [get_ports {chk_valid chk_data[*]}]
 set_output_delay {*}$core -min 0 [get_ports {chk_valid chk_data[*]}]
 
 set_input_delay {*}$core -max 675 [get_ports {ack_valid ack_data[*]}]
-set_input_delay {*}$core -min 0 [get_ports {ack_valid ack_data[*]}]
+set_input_delay {*}$core -min -20 [get_ports {ack_valid ack_data[*]}]
 set_output_delay {*}$core -max 675 [get_ports ack_ready]
 set_output_delay {*}$core -min 0 [get_ports ack_ready]
 
 set_input_delay {*}$core -max 500 [get_ports {ll_valid ll_data[*]}]
-set_input_delay {*}$core -min 0 [get_ports {ll_valid ll_data[*]}]
+set_input_delay {*}$core -min -20 [get_ports {ll_valid ll_data[*]}]
 
 # Tracker, free IDs, context and counters
 # These face the top's registers a few tens of microns away, so each side gets half the period.

@@ -44,3 +44,17 @@ so each rests on a proof or an assertion that runs in the testbench.
      - The equivalence check of sign-off proves the design with
        ``scan_en`` held low equal to the RTL, in which the scan inputs reach
        no functional register.
+
+Port budgets
+------------
+
+Port delays refer to the mean register latency of their clock at the level
+that they constrain (``at_mean_arrival``). The partition's inputs that pass
+straight through the top (``cmd_*``, ``chk_ready``, ``ack_*`` and ``ll_*``)
+take the top's late budget plus 50 ps for the top's port buffer and the wire
+to the partition's pin. Their early budget is -20 ps: the flat timing of run
+route-3 at the fast corner read hold at the partition's command registers
+15.6 ps worse than the partition's own sign-off did, since the top's tree is
+balanced against the partition at the slow corner and reaches the
+partition's pin relatively later at the fast one. The partition therefore
+repairs hold on those inputs against data 20 ps earlier than the reference.

@@ -16,13 +16,33 @@ ROUTED_ODB_hiiumaa := 7_route.odb
 PLACE_PADDING_spray_core := 1
 PLACE_PADDING_hiiumaa := 0
 
-# Clock steps of the top only: strong clock drivers and short leaves
-# (clock_drive.tcl), and the register clock balanced to the core clock in
-# shift (shift_balance.tcl). The partition's tree met its limits without.
-CLOCK_DRIVE_spray_core := 0
+# Clock steps: strong drivers behind clock gates, muxes and clock ports at
+# both levels, and short leaves at the top (clock_drive.tcl); the register
+# clock balanced to the core clock in shift at the top (shift_balance.tcl).
+# The partition's register clock pins met the slew limit without leaf
+# splits; its first buffers behind two clock gates did not (route-3).
+CLOCK_DRIVE_spray_core := 1
 CLOCK_DRIVE_hiiumaa := 1
+CLOCK_LEAVES_spray_core := 0
+CLOCK_LEAVES_hiiumaa := 1
 SHIFT_BALANCE_spray_core := 0
 SHIFT_BALANCE_hiiumaa := 1
+
+# Port registers moved on the tree until each lies within the port skew
+# limit of its clock's mean (port_balance.tcl), at the top, where route-3
+# left three over it. The partition's met the limit without.
+PORT_BALANCE_spray_core := 0
+PORT_BALANCE_hiiumaa := 1
+
+# Hold repair in shift mode, a stage of its own after the clock tree
+# (shift_hold.tcl), at the top, where the register and core clocks reach
+# scan hops through two muxes. The partition has one clock and met hold in
+# shift without. CTS_ODB is the database that global routing starts from.
+# At a 20 ps margin, 7,435 endpoints (nearly every scan hop) took part in
+# the repair of the route-3 tree; at 5 ps, 433, mended by 304 buffers.
+CTS_ODB_spray_core := 6_cts.odb
+CTS_ODB_hiiumaa := 6_2_shift.odb
+SHIFT_HOLD_MARGIN := 8
 
 # Hold margin of the repair at global route, in ps. At the top, route-2 kept
 # 24 memory inputs 17 ps short at the fast corner after a 10 ps margin. A
@@ -40,9 +60,11 @@ KLAYOUT_TECH := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 define route_rules
 $(BUILD)/$(1)/stamps/cts.sha: STAMP_INPUTS = $(call VIEWS,$(1)) flow/scripts/cts.tcl flow/scripts/partition_nets.tcl \
   flow/scripts/constraints.tcl flow/scripts/stage_report.tcl $(SDC_$(1)) \
-  $(if $(filter 1,$(CLOCK_DRIVE_$(1))),flow/scripts/clock_drive.tcl) \
-  $(if $(filter 1,$(SHIFT_BALANCE_$(1))),flow/scripts/shift_balance.tcl)
-$(BUILD)/$(1)/stamps/cts.sha: STAMP_SETTINGS = CLOCK_DRIVE=$(CLOCK_DRIVE_$(1)) SHIFT_BALANCE=$(SHIFT_BALANCE_$(1))
+  $(if $(filter 1,$(CLOCK_DRIVE_$(1)) $(CLOCK_LEAVES_$(1))),flow/scripts/clock_drive.tcl) \
+  $(if $(filter 1,$(SHIFT_BALANCE_$(1))),flow/scripts/shift_balance.tcl) \
+  $(if $(filter 1,$(PORT_BALANCE_$(1))),flow/scripts/port_balance.tcl)
+$(BUILD)/$(1)/stamps/cts.sha: STAMP_SETTINGS = CLOCK_DRIVE=$(CLOCK_DRIVE_$(1)) CLOCK_LEAVES=$(CLOCK_LEAVES_$(1)) \
+  SHIFT_BALANCE=$(SHIFT_BALANCE_$(1)) PORT_BALANCE=$(PORT_BALANCE_$(1))
 $(BUILD)/$(1)/stamps/groute.sha: STAMP_SETTINGS = HOLD_MARGIN=$(HOLD_MARGIN_$(1)) HOLD_ROUNDS=$(HOLD_ROUNDS_$(1))
 $(BUILD)/$(1)/stamps/groute.sha: STAMP_INPUTS = $(call VIEWS,$(1)) flow/scripts/groute.tcl flow/scripts/partition_nets.tcl \
   flow/scripts/constraints.tcl flow/scripts/stage_report.tcl $(SDC_$(1))
@@ -53,7 +75,7 @@ $(BUILD)/$(1)/stamps/final.sha: STAMP_INPUTS = $(call VIEWS,$(1)) flow/scripts/f
 $(BUILD)/$(1)/6_cts.odb: $(BUILD)/$(1)/$(PLACED_ODB) $(BUILD)/$(1)/stamps/cts.sha
 	$$(call route_stage,$(1),cts)
 
-$(BUILD)/$(1)/7_1_groute.odb: $(BUILD)/$(1)/6_cts.odb $(BUILD)/$(1)/stamps/groute.sha
+$(BUILD)/$(1)/7_1_groute.odb: $(BUILD)/$(1)/$(CTS_ODB_$(1)) $(BUILD)/$(1)/stamps/groute.sha
 	$$(call route_stage,$(1),groute)
 
 $(BUILD)/$(1)/7_route.odb: $(BUILD)/$(1)/7_1_groute.odb $(BUILD)/$(1)/stamps/route.sha
@@ -83,7 +105,9 @@ define route_stage
 	@mkdir -p $(BUILD)/$(1)/logs
 	LEVEL=$(1) BUILD_DIR=$(PROJECT_DIR)/$(BUILD)/$(1) CORNERS="$(REPAIR_CORNERS)" \
 	SDC_FILE=$(PROJECT_DIR)/$(SDC_$(1)) PLACED_ODB=$(PLACED_ODB) PLACE_PADDING=$(PLACE_PADDING_$(1)) \
-	ROUTED_ODB=$(ROUTED_ODB_$(1)) CLOCK_DRIVE=$(CLOCK_DRIVE_$(1)) SHIFT_BALANCE=$(SHIFT_BALANCE_$(1)) \
+	ROUTED_ODB=$(ROUTED_ODB_$(1)) CLOCK_DRIVE=$(CLOCK_DRIVE_$(1)) CLOCK_LEAVES=$(CLOCK_LEAVES_$(1)) SHIFT_BALANCE=$(SHIFT_BALANCE_$(1)) \
+	PORT_BALANCE=$(PORT_BALANCE_$(1)) CTS_ODB=$(CTS_ODB_$(1)) SHIFT_SDC_FILE=$(PROJECT_DIR)/$(SHIFT_SDC_$(1)) \
+	SHIFT_HOLD_MARGIN=$(SHIFT_HOLD_MARGIN) \
 	HOLD_MARGIN=$(HOLD_MARGIN_$(1)) HOLD_ROUNDS=$(HOLD_ROUNDS_$(1)) \
 	  /usr/bin/time -f "ELAPSED $(2) %e s, %M kB" \
 	  $(OPENROAD) $(PROJECT_DIR)/flow/scripts/$(2).tcl 2>&1 | tee $(BUILD)/$(1)/logs/$(2).log
@@ -114,6 +138,13 @@ GDS_LEFS_hiiumaa := $(KIT_LEFS) $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128
   $(PROJECT_DIR)/$(ABSTRACT)/spray_core.lef
 
 $(foreach level,$(LEVELS),$(eval $(call route_rules,$(level))))
+
+# Shift-mode hold stage of the top
+$(BUILD)/hiiumaa/stamps/shift_hold.sha: STAMP_INPUTS = $(call VIEWS,hiiumaa) flow/scripts/shift_hold.tcl \
+  flow/scripts/stage_report.tcl $(SHIFT_SDC_hiiumaa)
+$(BUILD)/hiiumaa/stamps/shift_hold.sha: STAMP_SETTINGS = SHIFT_HOLD_MARGIN=$(SHIFT_HOLD_MARGIN)
+$(BUILD)/hiiumaa/6_2_shift.odb: $(BUILD)/hiiumaa/6_cts.odb $(BUILD)/hiiumaa/stamps/shift_hold.sha
+	$(call route_stage,hiiumaa,shift_hold)
 
 $(BUILD)/hiiumaa/final.gds: $(BUILD)/spray_core/final.gds
 

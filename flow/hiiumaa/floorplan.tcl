@@ -2,17 +2,13 @@
 
 # Outline
 # Utilization is counted flat: every standard cell of both levels and the
-# 21 macros over the top's core. The outline was sized at eight slots, when
-# the cells and taps took 10,173 um2 (spray_core 4,116, the top 6,057). The
-# macros take 6,799 um2: 16 fakeregfile_128x64 (280.9 um2), 4
-# fakeram7_256x32 (351.1 um2) and the PLL (900 um2). So 16,972 um2 at 52%
-# needs 32,638 um2 of core. A 1.6:1 die with 2.16 um margins gives 234.144 x
-# 146.34 um and a core of 229.824 x 142.02 um (32,640 um2, 52.0%). Heights
-# are multiples of the 0.27 um row and widths of the 0.054 um site. With six
-# slots the cells take 9,591 um2 and the flat figure is 50.2%. The outline is
-# sized again at RTL freeze.
-set width 234.144
-set height 146.34
+# 21 macros over the top's core. At RTL freeze (run route-2) the flat figure
+# on the first outline (234.144 x 146.34 um) was 56.0%; at 52% and 1.6:1 the
+# die becomes 242.784 x 151.74 um with 2.16 um margins, a core of 238.464 x
+# 147.42 um (35,154 um2). Heights are multiples of the 0.27 um row and
+# widths of the 0.054 um site.
+set width 242.784
+set height 151.74
 set margin 2.16
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $width $height] \
@@ -34,12 +30,18 @@ proc instances_of { master_name } {
 }
 
 # Partition
-# spray_core is a strip over the whole core height, flush with the east
-# edge, so every transport pin faces it. Its origin stands on a multiple of
-# 0.192 um, where the M4 (48 nm) and M6 (64 nm) tracks of both levels meet.
+# spray_core is a strip over nearly the whole core height on the east side,
+# so every transport pin faces the core's edge. Channels of standard-cell
+# rows stand between it and the north and east edges (5.5 and 4.4 um), for
+# the port buffers of the nets that pass through the top and their hold
+# buffers: without them, such buffers could only sit west of the partition,
+# and their wires crossed its blocked layers (global-route overflow of about
+# 20,000 in route-1). Its origin stands on a multiple of 0.192 um, where the
+# M4 and M5 (48 nm), M6 and M7 (64 nm) tracks of both levels meet.
 set partition [lindex [instances_of spray_core] 0]
 set partition_width [ord::dbu_to_microns [[$partition getMaster] getWidth]]
-set partition_x [expr { $core_right - $partition_width }]
+set east_channel 4.32
+set partition_x [expr { floor(($core_right - $east_channel - $partition_width) / 0.192) * 0.192 }]
 set partition_y [expr { ceil($margin / 0.192) * 0.192 }]
 place_macro -macro_name [$partition getName] -location [list $partition_x $partition_y] -orientation R0
 

@@ -1,5 +1,6 @@
 # Clock drive after the tree: strong drivers and short leaf wires
-# Sourced by the clock tree stage of the top, with parasitics estimated.
+# Sourced by the clock tree stage, with parasitics estimated. CLOCK_DRIVE
+# and CLOCK_LEAVES (flow/route.mk) select the two steps for each level.
 #
 # The clock pin slew limit is 60 ps at the typical corner. Route-2 of the top
 # broke it on 70 pins (131 ps worst), for two causes that the tree builder
@@ -10,13 +11,20 @@
 # - the register clock's tree (98 registers spread over the die) ends in
 #   leaf nets of up to 20 registers over 60 um, which the builder does not
 #   cluster below 200 sinks.
-# Every clock net whose driver is no clock buffer and whose pins span more
-# than clock_drive_span gets a BUFx12 at its driver. Every clock net whose
-# worst pin slew at the slow corner exceeds clock_leaf_slew is split into
-# groups of at most clock_leaf_size pins within clock_leaf_span, each behind
-# a BUFx12 at its centre, so that every pin of the net gains the same stage.
+# Every clock net whose driver is no clock buffer, and whose pins span more
+# than clock_drive_span or see more than clock_drive_slew at the slow corner,
+# gets a BUFx12 at its driver. The slew bound came with the project's own
+# check of every pin of the tree: in route-3, short nets behind clock gates
+# reached 88 ps (partition) and 132 ps (top) at the typical corner on the
+# first buffer's input, where the limit is 60.
+#
+# With CLOCK_LEAVES set, every clock net whose worst pin slew at the slow
+# corner exceeds clock_leaf_slew is split into groups of at most
+# clock_leaf_size pins within clock_leaf_span, each behind a BUFx12 at its
+# centre, so that every pin of the net gains the same stage.
 
 set clock_drive_span 15.0
+set clock_drive_slew 45.0
 set clock_leaf_slew 55.0
 set clock_leaf_size 10
 set clock_leaf_span 25.0
@@ -114,7 +122,7 @@ proc load_pins_of { entries } {
 
 # Strong drivers
 set clock_drive_index 0
-foreach net [clock_nets] {
+foreach net [expr { $::env(CLOCK_DRIVE) ? [clock_nets] : {} }] {
   lassign [clock_net_pins $net] driver loads
   if { $driver == {} || [llength $loads] == 0 } {
     continue
@@ -127,14 +135,19 @@ foreach net [clock_nets] {
     }
   }
   set span [clock_span [concat [list $driver] $loads]]
-  if { $span <= $clock_drive_span } {
+  set worst 0.0
+  foreach pin [load_pins_of $loads] {
+    set worst [expr { max($worst, [get_property $pin slew_max]) }]
+  }
+  if { $span <= $clock_drive_span && $worst <= $clock_drive_slew } {
     continue
   }
   set name [$net getName]
   insert_buffer -buffer_cell $clock_buffer -net [get_nets -of_objects [lindex [load_pins_of $loads] 0]] \
     -load_pins [load_pins_of $loads] -location [lrange $driver 1 2] \
     -buffer_name clock_drive_$clock_drive_index -net_name clock_drive_net_$clock_drive_index
-  puts [format "Clock drive %d: %s, %d loads over %.0f um" $clock_drive_index $name [llength $loads] $span]
+  puts [format "Clock drive %d: %s, %d loads over %.0f um, %.1f ps at the slow corner" \
+    $clock_drive_index $name [llength $loads] $span $worst]
   incr clock_drive_index
 }
 estimate_parasitics -placement
@@ -159,7 +172,7 @@ proc clock_groups { entries } {
 }
 
 set clock_leaf_index 0
-foreach net [clock_nets] {
+foreach net [expr { $::env(CLOCK_LEAVES) ? [clock_nets] : {} }] {
   lassign [clock_net_pins $net] driver loads
   if { $driver == {} || [llength $loads] < 2 } {
     continue

@@ -137,6 +137,35 @@ foreach entry $root_ports {
   $iterm connect $net
 }
 
+# Delay chains
+# The tree builder evens out the branches behind clock gates with chains of
+# BUFx12 delay buffers, which run ahead of the gates and so switch in idle
+# too: in route-3 the 217 of both levels took 0.79 of the 1.53 mW of clock
+# power in the idle window. Every stage that drives only the next stage of
+# its chain becomes a BUFx2, whose stage delay is about the same at a
+# sixth of the power; the last stage keeps its BUFx12 for the wire to the
+# branch it feeds. On the route-3 tree of the top, this moved the core
+# clock's mean latency by -8 ps and its latest register by -54 ps at the
+# slow corner; the repairs below follow the new tree.
+set chain_stage [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set chain_swaps 0
+foreach inst [$block getInsts] {
+  if { ![string match delaybuf* [$inst getName]] } {
+    continue
+  }
+  set inner 1
+  foreach load [[[$inst findITerm Y] getNet] getITerms] {
+    if { [$load isInputSignal] && ![string match delaybuf* [[$load getInst] getName]] } {
+      set inner 0
+    }
+  }
+  if { $inner } {
+    $inst swapMaster $chain_stage
+    incr chain_swaps
+  }
+}
+puts "Delay chain stages made BUFx2: $chain_swaps"
+
 # Memory clock pins and forwarded clock ports on the register tree
 # Each joins the leaf net of its own gated clock whose buffer is nearest.
 proc leaf_nets { root } {
@@ -284,7 +313,7 @@ source $::env(PROJECT_DIR)/flow/scripts/constraints.tcl
 estimate_parasitics -placement
 
 # Clock drivers and leaves of the level's own tree (see clock_drive.tcl)
-if { $::env(CLOCK_DRIVE) } {
+if { $::env(CLOCK_DRIVE) || $::env(CLOCK_LEAVES) } {
   source $::env(PROJECT_DIR)/flow/scripts/clock_drive.tcl
 }
 
@@ -352,6 +381,12 @@ if { $::env(SHIFT_BALANCE) } {
   source $::env(PROJECT_DIR)/flow/scripts/constraints.tcl
   estimate_parasitics -placement
 }
+# Port registers brought within the port skew limit (see port_balance.tcl)
+if { $::env(PORT_BALANCE) } {
+  source $::env(PROJECT_DIR)/flow/scripts/port_balance.tcl
+  source $::env(PROJECT_DIR)/flow/scripts/constraints.tcl
+  estimate_parasitics -placement
+}
 report_stage 6_cts_tree
 
 # Timing repair
@@ -363,6 +398,8 @@ repair_design -slew_margin 15 -cap_margin 10
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 10 -max_buffer_percent 50
+# A hold delay cell can be left driving a wide net (see groute.tcl).
+repair_design -slew_margin 15 -cap_margin 10
 
 # Legalization
 set_placement_padding -global -left $::env(PLACE_PADDING) -right $::env(PLACE_PADDING)

@@ -35,8 +35,10 @@ if { [llength $untimed] > 0 } {
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # Port buffers
-# A port wired straight to a macro pin across the core margin keeps no
-# buffer, since the macro or partition has its own behind the pin.
+# A port wired straight to a memory pin across the core margin keeps no
+# buffer, since the memory has its own behind the pin. A port on a
+# partition pin keeps its buffer, in the channel that the top's floorplan
+# leaves between the partition and the core's edge.
 buffer_ports
 set direct_buffers {}
 foreach bterm [[ord::get_db_block] getBTerms] {
@@ -55,7 +57,8 @@ foreach bterm [[ord::get_db_block] getBTerms] {
         continue
       }
       foreach far_pin [$far_net getITerms] {
-        if { [[[$far_pin getInst] getMaster] isBlock] } {
+        set far_master [[$far_pin getInst] getMaster]
+        if { [$far_master isBlock] && [string match fake* [$far_master getName]] } {
           lappend direct_buffers [get_cells [$buffer getName]]
         }
       }
@@ -70,17 +73,14 @@ if { [llength $direct_buffers] > 0 } {
 
 # Scan enable port buffer
 # buffer_ports skips an input held by case analysis, so the scan enable gets
-# its buffer here. A partition pin on the net stays on the port, like the
-# other pass-through inputs.
+# its buffer here, which drives the partition's pin too.
 set scan_en_net [get_nets [[[[ord::get_db_block] findBTerm scan_en] getNet] getName]]
 set scan_en_loads {}
 foreach pin [get_pins -quiet -of_objects $scan_en_net -filter "direction == input"] {
   if { [get_full_name $pin] == "scan_en" } {
     continue
   }
-  if { [get_property [get_cells -of_objects $pin] ref_name] != "spray_core" } {
-    lappend scan_en_loads $pin
-  }
+  lappend scan_en_loads $pin
 }
 if { [llength $scan_en_loads] > 0 } {
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $scan_en_net \

@@ -1,7 +1,7 @@
 # Global routing stage: routes, repair on routed parasitics and the timing report
 
 source $::env(PROJECT_DIR)/flow/scripts/libraries.tcl
-read_db $::env(BUILD_DIR)/6_cts.odb
+read_db $::env(BUILD_DIR)/$::env(CTS_ODB)
 source $::env(PROJECT_DIR)/flow/scripts/stage_report.tcl
 set_thread_count 4
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
@@ -35,9 +35,15 @@ source $::env(PROJECT_DIR)/flow/scripts/partition_nets.tcl
 # Hold keeps HOLD_MARGIN ps (flow/route.mk).
 # Slew gets 15% to spare, since long nets came out of detailed routing up to
 # 23% over their global-route estimate.
+#
+# Each hold repair is followed by a repair of slew and load: in a clean build
+# of the top at 3561867, a hold delay cell left driving a data net to 64
+# message-state registers gave 475 ps of slew there (limit 320), which no
+# later step repaired.
 repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 50
+repair_design -slew_margin 15 -cap_margin 10
 global_route -start_incremental
 set_placement_padding -global -left $::env(PLACE_PADDING) -right $::env(PLACE_PADDING)
 # At the top some hold buffers found no free site within the default search
@@ -56,6 +62,7 @@ for { set round 2 } { $round <= $::env(HOLD_ROUNDS) } { incr round } {
   estimate_parasitics -global_routing
   global_route -start_incremental
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 50
+  repair_design -slew_margin 15 -cap_margin 10
   set_placement_padding -global -left $::env(PLACE_PADDING) -right $::env(PLACE_PADDING)
   detailed_placement -max_displacement {2000 400}
   set_placement_padding -global -left 0 -right 0
