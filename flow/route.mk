@@ -29,9 +29,10 @@ SHIFT_BALANCE_spray_core := 0
 SHIFT_BALANCE_hiiumaa := 1
 
 # Port registers moved on the tree until each lies within the port skew
-# limit of its clock's mean (port_balance.tcl), at the top, where route-3
-# left three over it. The partition's met the limit without.
-PORT_BALANCE_spray_core := 0
+# limit of its clock's mean (port_balance.tcl), at both levels: route-3 left
+# three over it at the top, and with clock drive buffers behind its gates
+# the partition had 45 of 625 over (tagger queue registers 67 ps early).
+PORT_BALANCE_spray_core := 1
 PORT_BALANCE_hiiumaa := 1
 
 # Hold repair in shift mode, a stage of its own after the clock tree

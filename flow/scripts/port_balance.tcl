@@ -1,6 +1,6 @@
 # Port registers moved on the clock tree towards their clock's mean latency
-# Sourced by the clock tree stage of the top after the clock steps, with the
-# functional SDC loaded and parasitics estimated.
+# Sourced by the clock tree stage after the clock steps, with the functional
+# SDC loaded and parasitics estimated.
 #
 # The port budgets refer to the mean register latency, and every register on
 # a port path must lie within 62.5 ps (5% of the core clock's period) of it at
@@ -21,6 +21,12 @@ set port_balance_reach 40.0
 set port_balance_ancestor_reach 120.0
 set port_balance_wire_delay 0.15
 set port_balance_gate_share 0.8
+# At most this many single registers join one net: in the first top run of
+# this step, 42 completion registers went one by one onto their gate's root
+# net, which gave them 89 ps of clock slew at the slow corner.
+set port_balance_net_limit 4
+# Candidate nets tried for each group
+set port_balance_trials 6
 set port_balance_corner [lindex $::env(CORNERS) 0]
 
 set port_balance_block [ord::get_db_block]
@@ -85,14 +91,15 @@ proc port_balance_latency { pin_name clock } {
 }
 
 # Registers on port paths: the fanout of the data inputs and the fanin of
-# the data outputs, clock gates left out. Scan, reset and clock ports are
-# timed by bounds that ignore the clock's latency, so their registers are
-# not port registers here.
+# the data outputs, clock gates left out. Scan, reset, configuration and
+# clock ports are timed by bounds that ignore the clock's latency, so their
+# registers are not port registers here.
 proc port_balance_ports { direction } {
   set found {}
   foreach port [get_ports -filter "direction == $direction"] {
     set name [get_full_name $port]
-    if { ![string match scan_* $name] && ![string match *rst_n $name] && ![string match *clk* $name] } {
+    if { ![string match scan_* $name] && ![string match *rst*_n $name] && ![string match *clk* $name] && \
+         ![string match cfg_* $name] } {
       lappend found $port
     }
   }
@@ -156,17 +163,16 @@ proc port_balance_ancestors { net } {
   return $ancestors
 }
 
-# The net of the same branch root, other than those in skip, whose buffer
-# output plus the wire to (x, y) comes nearest 'want' ps, within reach of
-# (x, y); {} unless it gains at least 5 ps on 'now' ps off
-proc port_balance_choose { current skip x y offset want now clock } {
+# The nets of the same branch root, other than those in skip, within reach
+# of (x, y), as {net estimate} ranked by the estimate: how far the buffer
+# output plus 'offset' plus the wire to (x, y) lies from 'want' ps
+proc port_balance_ranked { current skip x y offset want clock } {
   set ancestors [port_balance_ancestors $current]
-  set best {}
-  set best_off $now
   set root [port_balance_root $current]
   if { ![dict exists $::port_balance_nets $root] } {
-    return [list {} $now]
+    return {}
   }
+  set ranked {}
   foreach candidate [dict get $::port_balance_nets $root] {
     lassign $candidate net cx cy driver_pin
     if { [$net getName] in $skip } {
@@ -181,13 +187,31 @@ proc port_balance_choose { current skip x y offset want now clock } {
     if { $arrival == {} } {
       continue
     }
-    set off [expr { abs($arrival + $offset + $::port_balance_wire_delay * $distance - $want) }]
-    if { $off < $best_off - 5.0 } {
-      set best $net
-      set best_off $off
+    lappend ranked [list $net [expr { abs($arrival + $offset + $::port_balance_wire_delay * $distance - $want) }]]
+  }
+  return [lsort -real -index 1 $ranked]
+}
+
+# The best-ranked net if its estimate gains at least 5 ps on 'now' ps off
+proc port_balance_choose { current skip x y offset want now clock } {
+  set ranked [port_balance_ranked $current $skip $x $y $offset $want $clock]
+  if { [llength $ranked] == 0 || [lindex $ranked 0 1] >= $now - 5.0 } {
+    return [list {} $now]
+  }
+  return [lindex $ranked 0]
+}
+
+# The registers' mean offset from 'mean' in ps, on new parasitics
+proc port_balance_offset { registers clock mean } {
+  port_balance_update
+  set offs {}
+  foreach register $registers {
+    set latency [port_balance_latency $register/CLK $clock]
+    if { $latency != {} } {
+      lappend offs [expr { $latency - $mean }]
     }
   }
-  return [list $best $best_off]
+  return [expr { [tcl::mathop::+ {*}$offs] / [llength $offs] }]
 }
 
 proc port_balance_pin_name { iterm } {
@@ -217,28 +241,45 @@ proc port_balance_group { label input registers clock mean } {
   set parent_arrival [port_balance_latency [port_balance_pin_name [port_balance_driver $parent]] $clock]
   lassign [[$input getInst] getLocation] x y
   # A candidate's arrival plus (off + mean - parent_arrival) is the
-  # registers' new mean. The pin's own output net is no candidate.
+  # registers' new mean. The pin's own output net is no candidate. Wires
+  # and stage delays make the estimate rough, so the best few are tried on
+  # new parasitics, and the best of them is kept if it gains 5 ps.
   set skip [list [$parent getName]]
   foreach output [[$input getInst] getITerms] {
     if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
       lappend skip [[$output getNet] getName]
     }
   }
-  lassign [port_balance_choose $parent $skip $x $y [expr { $off + $mean - $parent_arrival }] $mean \
-    [expr { abs($off) }] $clock] best best_off
-  if { $best == {} } {
+  set best $parent
+  set best_off $off
+  foreach candidate [lrange [port_balance_ranked $parent $skip $x $y [expr { $off + $mean - $parent_arrival }] \
+                              $mean $clock] 0 [expr { $::port_balance_trials - 1 }]] {
+    set net [lindex $candidate 0]
+    $input disconnect
+    $input connect $net
+    set trial [port_balance_offset $registers $clock $mean]
+    if { abs($trial) < abs($best_off) } {
+      set best $net
+      set best_off $trial
+    }
+  }
+  $input disconnect
+  if { $best == $parent || abs($best_off) > abs($off) - 5.0 } {
+    $input connect $parent
+    port_balance_update
     puts [format "Port balance: %s, %d port registers %.1f ps from the %s mean at %s, no nearer net" \
       $label [llength $offs] $off $clock $::port_balance_corner]
     return 0
   }
-  $input disconnect
   $input connect $best
-  puts [format "Port balance: %s, %d port registers %.1f ps from the %s mean at %s, moved from %s to %s (about %.1f ps)" \
+  port_balance_update
+  puts [format "Port balance: %s, %d port registers %.1f ps from the %s mean at %s, moved from %s to %s (%.1f ps)" \
     $label [llength $offs] $off $clock $::port_balance_corner [$parent getName] [$best getName] $best_off]
   return 1
 }
 
 set port_balance_moves 0
+set port_balance_added {}
 foreach clock [all_clocks] {
   set clock_name [get_name $clock]
   lassign [::clock_arrival::measure $clock_name] name pins means
@@ -247,78 +288,88 @@ foreach clock [all_clocks] {
   }
   set mean [expr { 1e12 * [dict get $means $port_balance_corner] }]
 
-  # Whole leaves first: a leaf buffer whose registers are all port registers
-  # off the mean moves to another net of its branch, so its registers keep
-  # their leaf and move together.
-  set leaves {}
-  dict for {register register_inst} $port_balance_registers {
-    dict set leaves [[[$register_inst findITerm CLK] getNet] getName] 1
-  }
-  foreach leaf_name [dict keys $leaves] {
-    set leaf [$port_balance_block findNet $leaf_name]
-    set leaf_driver [port_balance_driver $leaf]
-    if { $leaf_driver == "NULL" || ![port_balance_is_buffer [$leaf_driver getInst]] } {
-      continue
+  # Groups, in up to three rounds: a move is judged on estimates, and a
+  # group still over the target after one is moved again.
+  for { set round 0 } { $round < 3 } { incr round } {
+    set round_moves $port_balance_moves
+    # Whole leaves first: a leaf buffer whose registers are all port registers
+    # off the mean moves to another net of its branch, so its registers keep
+    # their leaf and move together.
+    set leaves {}
+    dict for {register register_inst} $port_balance_registers {
+      dict set leaves [[[$register_inst findITerm CLK] getNet] getName] 1
     }
-    set registers {}
-    foreach iterm [$leaf getITerms] {
-      if { ![$iterm isInputSignal] } {
+    foreach leaf_name [dict keys $leaves] {
+      set leaf [$port_balance_block findNet $leaf_name]
+      set leaf_driver [port_balance_driver $leaf]
+      if { $leaf_driver == "NULL" || ![port_balance_is_buffer [$leaf_driver getInst]] } {
         continue
       }
-      if { [port_balance_is_buffer [$iterm getInst]] || [[$iterm getMTerm] getName] != "CLK" || \
-           ![info exists port_balance_sta_name([[$iterm getInst] getName])] } {
-        set registers {}
-        break
-      }
-      lappend registers $port_balance_sta_name([[$iterm getInst] getName])
-    }
-    incr port_balance_moves [port_balance_group "leaf $leaf_name" [[$leaf_driver getInst] findITerm A] \
-      $registers $clock_name $mean]
-  }
-  port_balance_update
-
-  # Then whole gated branches: a clock gate whose registers are nearly all
-  # (port_balance_gate_share) port registers, off the mean on average,
-  # moves its clock input to another net of the branch above it, which
-  # shifts its whole tree. On the tree of route-3 at a 35 ps target, the
-  # 42 completion registers behind one gate, 41 ps late, moved one by one
-  # onto the gate's root net, came to 89 ps of clock slew at the slow
-  # corner; with the gate moved two delay stages up, to 24 ps, and within
-  # 15 ps of the mean.
-  foreach gate [$port_balance_block getInsts] {
-    if { ![string match ICG* [[$gate getMaster] getName]] } {
-      continue
-    }
-    set registers {}
-    set others 0
-    set pending [list [[$gate findITerm GCLK] getNet]]
-    while { [llength $pending] > 0 } {
-      set net [lindex $pending 0]
-      set pending [lrange $pending 1 end]
-      if { $net == "NULL" } {
-        continue
-      }
-      foreach iterm [$net getITerms] {
+      set registers {}
+      foreach iterm [$leaf getITerms] {
         if { ![$iterm isInputSignal] } {
           continue
         }
-        set inst [$iterm getInst]
-        if { [port_balance_is_buffer $inst] } {
-          lappend pending [[$inst findITerm Y] getNet]
-        } elseif { [info exists port_balance_sta_name([$inst getName])] && [[$iterm getMTerm] getName] == "CLK" } {
-          lappend registers $port_balance_sta_name([$inst getName])
-        } else {
-          incr others
+        if { [port_balance_is_buffer [$iterm getInst]] || [[$iterm getMTerm] getName] != "CLK" || \
+             ![info exists port_balance_sta_name([[$iterm getInst] getName])] } {
+          set registers {}
+          break
+        }
+        lappend registers $port_balance_sta_name([[$iterm getInst] getName])
+      }
+      incr port_balance_moves [port_balance_group "leaf $leaf_name" [[$leaf_driver getInst] findITerm A] \
+        $registers $clock_name $mean]
+    }
+    port_balance_update
+
+    # Then whole gated branches: a clock gate whose registers are nearly all
+    # (port_balance_gate_share) port registers, off the mean on average,
+    # moves its clock input to another net of the branch above it, which
+    # shifts its whole tree. On the tree of route-3 at a 35 ps target, the
+    # 42 completion registers behind one gate, 41 ps late, moved one by one
+    # onto the gate's root net, came to 89 ps of clock slew at the slow
+    # corner; with the gate moved two delay stages up, to 24 ps, and within
+    # 15 ps of the mean.
+    foreach gate [$port_balance_block getInsts] {
+      if { ![string match ICG* [[$gate getMaster] getName]] } {
+        continue
+      }
+      set registers {}
+      set others 0
+      set pending [list [[$gate findITerm GCLK] getNet]]
+      while { [llength $pending] > 0 } {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if { $net == "NULL" } {
+          continue
+        }
+        foreach iterm [$net getITerms] {
+          if { ![$iterm isInputSignal] } {
+            continue
+          }
+          set inst [$iterm getInst]
+          if { [port_balance_is_buffer $inst] } {
+            lappend pending [[$inst findITerm Y] getNet]
+          } elseif { [info exists port_balance_sta_name([$inst getName])] && [[$iterm getMTerm] getName] == "CLK" } {
+            lappend registers $port_balance_sta_name([$inst getName])
+          } else {
+            incr others
+          }
         }
       }
+      if { [llength $registers] < $port_balance_gate_share * ([llength $registers] + $others) } {
+        continue
+      }
+      incr port_balance_moves [port_balance_group "gate [$gate getName]" [$gate findITerm CLK] \
+        $registers $clock_name $mean]
     }
-    if { [llength $registers] < $port_balance_gate_share * ([llength $registers] + $others) } {
-      continue
+    port_balance_update
+    if { $port_balance_moves == $round_moves } {
+      break
     }
-    incr port_balance_moves [port_balance_group "gate [$gate getName]" [$gate findITerm CLK] \
-      $registers $clock_name $mean]
+    lassign [::clock_arrival::measure $clock_name] name pins means
+    set mean [expr { 1e12 * [dict get $means $port_balance_corner] }]
   }
-  port_balance_update
   lassign [::clock_arrival::measure $clock_name] name pins means
   set mean [expr { 1e12 * [dict get $means $port_balance_corner] }]
 
@@ -334,7 +385,13 @@ foreach clock [all_clocks] {
     # The current net's buffer output stands for the register's own latency
     # less the leaf wire, which the candidates' figures leave out as well.
     set wire [expr { $latency - [port_balance_latency [port_balance_pin_name [port_balance_driver $current]] $clock_name] }]
-    lassign [port_balance_choose $current [list [$current getName]] $rx $ry $wire $mean \
+    set skip [list [$current getName]]
+    dict for {net_name count} $port_balance_added {
+      if { $count >= $port_balance_net_limit } {
+        lappend skip $net_name
+      }
+    }
+    lassign [port_balance_choose $current $skip $rx $ry $wire $mean \
       [expr { abs($latency - $mean) }] $clock_name] best best_off
     if { $best == {} } {
       puts [format "Port balance: %s %.1f ps from the %s mean %.1f ps at %s, no nearer net" \
@@ -343,6 +400,7 @@ foreach clock [all_clocks] {
     }
     $clock_pin disconnect
     $clock_pin connect $best
+    dict incr port_balance_added [$best getName]
     incr port_balance_moves
     puts [format "Port balance: %s %.1f ps from the %s mean at %s, moved from %s to %s (about %.1f ps)" \
       $register [expr { $latency - $mean }] $clock_name $port_balance_corner [$current getName] [$best getName] $best_off]
