@@ -108,3 +108,21 @@ its own record beside this file.
      - 0
      - 0
      - 7,552
+   * - route-4
+     - spray_core
+     - final, extracted
+     - +38
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 3,902
+   * - route-4
+     - hiiumaa
+     - final, extracted
+     - +68
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - 7,537

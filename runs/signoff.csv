@@ -1,4 +1,32 @@
 name,figure,value
+hiiumaa,bench_acks_per_kcycle,984
+hiiumaa,bench_aging_return_edges,4791
+hiiumaa,bench_aging_steps_to_return,5
+hiiumaa,bench_chunks_per_kcycle,985
+hiiumaa,bench_conflict_acks_per_kcycle,500
+hiiumaa,bench_conflict_chunks_per_kcycle,500
+hiiumaa,bench_first_chunk_edges,7
+hiiumaa,bench_idle_end_ns,7050.1
+hiiumaa,bench_idle_start_ns,3050.1
+hiiumaa,bench_load_end_ns,13801.3
+hiiumaa,bench_load_start_ns,7801.3
+hiiumaa,bench_single_acks_per_kcycle,987
+hiiumaa,bench_single_chunks_per_kcycle,988
+hiiumaa,bench_single_completions_per_kcycle,987
+hiiumaa,bench_stalled_commands,12
+hiiumaa,cell_area_um2,7536.69
+hiiumaa,core_area_um2,35154.4
+hiiumaa,die_area_um2,36840
+hiiumaa,excepted_endpoints,879
+hiiumaa,exceptions,27
+hiiumaa,hold_slack_ns,0.00115
+hiiumaa,max_delays_ns,1.25
+hiiumaa,period_ns,10
+hiiumaa,power_mw,98.4137
+hiiumaa,setup_slack_ns,0.068341
+hiiumaa,synth_cells,33514
+hiiumaa,timed_endpoints,40618
+hiiumaa,wire_length_um,385006
 spray_core,bench_acks_per_kcycle,984
 spray_core,bench_aging_return_edges,4791
 spray_core,bench_aging_steps_to_return,5
