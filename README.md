@@ -12,10 +12,12 @@ hardened partition `spray_core`, with 20 SRAMs and the PLL.
 Both levels are **signed off** in run route-4: the partition `spray_core`
 gives SIGNOFF PASS with 28 checks passed, and the top `hiiumaa` SIGNOFF PASS
 with 29 checks passed (run with `--record`, which wrote the top's rows of
-`runs/signoff.csv`). `signoff/pending` is empty. Of
-the project's own target checks, clock slew at a few pins of the top's tree
-that are not register clock pins, and flat hold in shift at the partition's
-configuration registers, are missed (see Open).
+`runs/signoff.csv`). `signoff/pending` is empty. These results come from
+the build folder; a build of the same flow from a clean checkout missed the
+signal slew limit at the top by 1.8 ps on two pins, a net the flow does not
+repair (see Open). Of the project's own target checks, clock slew at a few
+pins of the top's tree that are not register clock pins, and flat hold in
+shift at the partition's configuration registers, are missed.
 
 ![Routed top level, run route-4](runs/images/route4_hiiumaa.png)
 
