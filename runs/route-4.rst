@@ -155,3 +155,8 @@ the clock muxes' select inputs (321.8 ps, limit 320), driven from the
 the case for ``scan_en`` while it repairs, but not for ``scan_mode``. The
 checkout's ``signoff/pending`` still held the route-3 rows, which failed
 since nothing failed under them.
+
+After this run, ``shift_hold.tcl`` lifts the ``scan_mode`` case while it
+repairs slew and load. Run alone on the route-4 tree of the top, it resized
+the select net's driver, and the muxes' select pins went from 303.6 to
+187.1 ps of estimated slew at SS. No build has been routed with it yet.

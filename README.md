@@ -14,8 +14,8 @@ gives SIGNOFF PASS with 28 checks passed, and the top `hiiumaa` SIGNOFF PASS
 with 29 checks passed (run with `--record`, which wrote the top's rows of
 `runs/signoff.csv`). `signoff/pending` is empty. These results come from
 the build folder; a build of the same flow from a clean checkout missed the
-signal slew limit at the top by 1.8 ps on two pins, a net the flow does not
-repair (see Open). Of the project's own target checks, clock slew at a few
+signal slew limit at the top by 1.8 ps on two pins, a net the flow did not
+repair, which the flow now repairs but has not yet routed (see Open). Of the project's own target checks, clock slew at a few
 pins of the top's tree that are not register clock pins, and flat hold in
 shift at the partition's configuration registers, are missed.
 
@@ -93,7 +93,10 @@ Open:
   320) on the select inputs of the two clock muxes, driven from the
   `scan_mode` port. Case analysis holds that port in both modes, so
   `repair_design` leaves its net alone; `place.tcl` lifts the case only for
-  `scan_en`. The build folder's top had the same net under the limit. That
+  `scan_en`. The build folder's top had the same net under the limit. Since
+  route-4, `shift_hold.tcl` lifts the `scan_mode` case while it repairs;
+  on the route-4 tree of the top that took the pins' estimated slew at SS
+  from 303.6 to 187.1 ps, but no build has yet been routed with it. That
   checkout still listed the route-3 pending rows, each of which failed as
   nothing failed under it; every other check that had finished passed
   (see `runs/route-4.rst`).
