@@ -79,3 +79,14 @@ min = 977
 [[goal]]
 figure = "bench_acks_per_kcycle"
 min = 977
+
+[[goal]]
+figure = "die_area_um2"              # outline of RTL freeze: 242.784 x 151.74 um, 1.6:1 at 52% flat utilization
+min = 36840.0
+max = 36840.1
+
+[[goal]]
+figure = "die_aspect_ratio"          # rectangle, 1.6:1
+value = "die_width_um / die_height_um"
+min = 1.5999
+max = 1.6001
