@@ -10,8 +10,12 @@ FLOW_HOME ?= /opt/orfs/flow
 export PROJECT_DIR FLOW_HOME
 export TMPDIR := /tmp
 
-# Every tool runs on four threads, so that runs repeat exactly
+# Every tool runs on four threads. Global placement runs on one, with OpenMP
+# held to one thread as well: on more, its result follows the order in which
+# the threads get a CPU, and a busy machine gave another partition from the
+# same inputs.
 OPENROAD := openroad -no_init -exit -threads 4
+OPENROAD_SERIAL := OMP_NUM_THREADS=1 openroad -no_init -exit -threads 1
 
 LEVELS := spray_core hiiumaa
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
@@ -60,13 +64,13 @@ define synthesize
 endef
 
 # OpenROAD stages
-# $(1) is the level, $(2) the stage script, $(3) the corners it loads and
-# $(4) the log's name if not the script's.
+# $(1) is the level, $(2) the stage script, $(3) the corners it loads,
+# $(4) the log's name if not the script's and $(5) the tool if not $(OPENROAD).
 define openroad_stage
 	@mkdir -p $(BUILD)/$(1)/logs
 	LEVEL=$(1) BUILD_DIR=$(PROJECT_DIR)/$(BUILD)/$(1) CORNERS="$(3)" \
 	SDC_FILE=$(PROJECT_DIR)/$(SDC_$(1)) PLACE_DENSITY=$(PLACE_DENSITY_$(1)) \
-	  $(OPENROAD) $(PROJECT_DIR)/flow/scripts/$(2).tcl 2>&1 | tee $(BUILD)/$(1)/logs/$(or $(4),$(2)).log
+	  $(or $(5),$(OPENROAD)) $(PROJECT_DIR)/flow/scripts/$(2).tcl 2>&1 | tee $(BUILD)/$(1)/logs/$(or $(4),$(2)).log
 endef
 
 VIEWS = flow/scripts/libraries.tcl flow/$(1)/views.tcl
@@ -79,6 +83,7 @@ $(BUILD)/$(1)/stamps/scan.sha: STAMP_INPUTS = flow/scripts/scan_swap.tcl flow/sc
 $(BUILD)/$(1)/stamps/pdn.sha: STAMP_INPUTS = flow/scripts/pdn.tcl flow/$(1)/pdn.tcl flow/scripts/supply_pins.tcl
 $(BUILD)/$(1)/stamps/global_place.sha: STAMP_INPUTS = $(call VIEWS,$(1)) flow/scripts/global_place.tcl \
   flow/scripts/constraints.tcl flow/scripts/supply_pins.tcl $(SDC_$(1))
+$(BUILD)/$(1)/stamps/global_place.sha: STAMP_SETTINGS = PLACE_DENSITY=$(PLACE_DENSITY_$(1)) TOOL=$(OPENROAD_SERIAL)
 $(BUILD)/$(1)/stamps/place.sha: STAMP_INPUTS = $(call VIEWS,$(1)) flow/scripts/place.tcl \
   flow/scripts/constraints.tcl flow/scripts/supply_pins.tcl $(SDC_$(1))
 
@@ -95,7 +100,7 @@ $(BUILD)/$(1)/4_pdn.odb: $(BUILD)/$(1)/3_scan.odb $(BUILD)/$(1)/stamps/pdn.sha
 	$$(call openroad_stage,$(1),pdn,ss)
 
 $(BUILD)/$(1)/5_1_global_place.odb: $(BUILD)/$(1)/4_pdn.odb $(BUILD)/$(1)/stamps/global_place.sha
-	$$(call openroad_stage,$(1),global_place,ss)
+	$$(call openroad_stage,$(1),global_place,ss,,$(OPENROAD_SERIAL))
 
 $(BUILD)/$(1)/5_place.odb: $(BUILD)/$(1)/5_1_global_place.odb $(BUILD)/$(1)/stamps/place.sha
 	$$(call openroad_stage,$(1),place,ss)
@@ -110,16 +115,27 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # Partition abstract
-# The top is floorplanned and placed against these views.
+# Views of the placed partition, for the top's early sign-off before the
+# partition is routed. The routed views (flow/route.mk) go to the same
+# folder, and once they stand, these are never written over them.
 ABSTRACT := $(BUILD)/spray_core/abstract
+ROUTED_VIEWS := $(ABSTRACT)/spray_core_ff_latency.txt
 $(BUILD)/spray_core/stamps/abstract.sha: STAMP_INPUTS = $(call VIEWS,spray_core) flow/scripts/abstract.tcl
+
+define placed_view
+	@mkdir -p $(BUILD)/spray_core/logs
+	if [ -e $(ROUTED_VIEWS) ]; then \
+	  echo "Routed partition views stand in $(ABSTRACT); placement view $(1) not written"; \
+	else LEVEL=spray_core BUILD_DIR=$(PROJECT_DIR)/$(BUILD)/spray_core CORNERS="$(1)" \
+	  $(OPENROAD) $(PROJECT_DIR)/flow/scripts/abstract.tcl 2>&1 | tee $(BUILD)/spray_core/logs/abstract_$(1).log; fi
+endef
 
 $(ABSTRACT)/spray_core.lef $(ABSTRACT)/spray_core_ss.lib &: $(BUILD)/spray_core/5_place.odb \
     $(BUILD)/spray_core/stamps/abstract.sha
-	$(call openroad_stage,spray_core,abstract,ss,abstract_ss)
+	$(call placed_view,ss)
 
 $(ABSTRACT)/spray_core_%.lib: $(BUILD)/spray_core/5_place.odb $(BUILD)/spray_core/stamps/abstract.sha
-	$(call openroad_stage,spray_core,abstract,$*,abstract_$*)
+	$(call placed_view,$*)
 
 .PHONY: abstract-spray_core
 abstract-spray_core: $(ABSTRACT)/spray_core.lef $(foreach corner,ss tt ff,$(ABSTRACT)/spray_core_$(corner).lib)
@@ -155,6 +171,7 @@ ci-flow: check-floorplan-spray_core
 # Scan chains, clock tree, routing and the final views
 -include flow/scan.mk
 -include flow/route.mk
+-include flow/handoff.mk
 
 # Landing checks: sign-off of the sources, the partition's flow, early
 # sign-off of both levels and our own checks
@@ -165,14 +182,23 @@ ci:
 # Full sign-off
 # Both levels to GDS and the partition's routed views, then the sign-off
 # command at the partition and at the top, which needs the partition's run,
-# and our own target checks. Every step runs, and the target fails if any did.
+# our own target checks, the scan shift simulation and floorplan check of
+# both levels, the four-state check, the cell counts by class, and the
+# hand-off views with their read-back check. Every step runs, and the target
+# fails if any did. SIGNOFF_FLAGS passes --release or --record to the
+# sign-off runs.
+SIGNOFF_FLAGS ?=
+
 .PHONY: signoff
 signoff:
 	$(MAKE) gds-hiiumaa views-spray_core
 	status=0; \
-	signoff run signoff/spray_core.toml -j 6 --out $(BUILD)/signoff/spray_core || status=1; \
-	signoff run signoff/hiiumaa.toml -j 6 --out $(BUILD)/signoff/hiiumaa || status=1; \
+	signoff run signoff/spray_core.toml $(SIGNOFF_FLAGS) -j 6 --out $(BUILD)/signoff/spray_core || status=1; \
+	signoff run signoff/hiiumaa.toml $(SIGNOFF_FLAGS) -j 6 --out $(BUILD)/signoff/hiiumaa || status=1; \
 	$(MAKE) check-targets || status=1; \
+	$(MAKE) -k check-scan-spray_core check-scan-hiiumaa check-floorplan-spray_core check-floorplan-hiiumaa \
+	  fourstate cell-classes || status=1; \
+	$(MAKE) handoff && $(MAKE) check-views || status=1; \
 	exit $$status
 
 # Target checks that the sign-off command does not make

@@ -98,8 +98,10 @@ set_false_path -hold -from $pll_lock
 set_max_delay 1250 -ignore_clock_latency -to [get_pins -of_objects $pll -filter "name =~ div* || name == rst"]
 
 # Partition configuration and reset
-# The partition takes cfg_ values held from reg_clk registers and qualified by cfg_toggle, and an asynchronous rst_n,
-# so their pins get the same bound without hold checks.
-set partition_async [get_pins -of_objects $partition -filter "name =~ cfg_* || name == rst_n"]
-set_max_delay 1250 -ignore_clock_latency -to $partition_async
-set_false_path -hold -to $partition_async
+# In a capture cycle the cfg_ registers and the partition's registers run on scan_clk at both ends, so those paths keep
+# their hold checks here, unlike in the functional mode. The asynchronous rst_n gets the reset's bound without hold.
+set partition_config [get_pins -of_objects $partition -filter "name =~ cfg_*"]
+set_max_delay 1250 -ignore_clock_latency -to $partition_config
+set partition_reset [get_pins -of_objects $partition -filter "name == rst_n"]
+set_max_delay 1250 -ignore_clock_latency -to $partition_reset
+set_false_path -hold -to $partition_reset

@@ -13,16 +13,21 @@ so each rests on a proof or an assertion that runs in the testbench.
      - Mode
      - Why no hold check is needed
      - Proof or assertion
-   * - ``set_false_path -hold -to`` the partition's ``cfg_*`` and ``rst_n``
-       pins (top)
-     - func, shift
+   * - ``set_false_path -hold -to`` the partition's ``cfg_*`` pins (top)
+     - func
      - The ``cfg_*`` values come from reg_clk registers and change only
        together with ``cfg_toggle``, at least two edges apart. The partition
        reads them after its toggle synchronizer, so a value that changes
-       late is never sampled. ``rst_n`` clears reset synchronizers only.
+       late is never sampled. In shift both ends run on ``scan_clk`` and a
+       capture cycle can load a partition register from them, so the shift
+       mode keeps these hold checks and the flow repairs them at the top.
      - The assertions ``config_announced`` and ``config_spacing`` in the
-       register block run in every bench run. The partition's sign-off
-       checks ``rst_n`` as a reset crossing into its synchronizers.
+       register block run in every bench run.
+   * - ``set_false_path -hold -to`` the partition's ``rst_n`` pin (top)
+     - func, shift
+     - ``rst_n`` clears reset synchronizers only.
+     - The partition's sign-off checks ``rst_n`` as a reset crossing into
+       its synchronizers.
    * - ``set_false_path -hold -from`` the PLL's ``lock``
      - func, shift
      - Lock has no timing arc and is read through the register block's

@@ -11,8 +11,8 @@ $(BUILD)/$(1)/5_stitch.odb $(BUILD)/$(1)/5_stitch.v $(BUILD)/$(1)/scan_chains.tx
 stitch-$(1): $(BUILD)/$(1)/5_stitch.odb
 
 check-scan-$(1): $(BUILD)/$(1)/5_stitch.v $(BUILD)/$(1)/scan_chains.txt
-	bash tests/scan/run.sh $(1)
-	bash tests/scan/run.sh $(1) --broken
+	BUILD=$(BUILD) bash tests/scan/run.sh $(1)
+	BUILD=$(BUILD) bash tests/scan/run.sh $(1) --broken
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call scan_rules,$(level))))

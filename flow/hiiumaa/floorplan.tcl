@@ -130,10 +130,16 @@ foreach mterm [[$partition getMaster] getMTerms] {
 
 # Completions leave on the north edge west of the partition, above the
 # tracker, and the north clock copy between them and the commands. The east
-# copy leaves below the partition, through the core margin.
+# copy leaves between the link-load and chunk pins, near the middle of the
+# pins that it times, so that no pin of its interface lies more than 40 um
+# from it. The partition's pins there stand 0.288 um apart, and the clock
+# takes the track halfway.
 place_edge_pins [ports_by_prefix cpl_] north M5 20.0 [expr { $partition_x - 12.0 }]
 place_edge_pin core_clk_north north M5 [expr { $partition_x - 6.0 }]
-place_edge_pin core_clk_east east M4 1.08
+set link_load_top [[[$partition getMaster] findMTerm {ll_data[0]}] getBBox]
+set chunk_valid [[[$partition getMaster] findMTerm chk_valid] getBBox]
+place_edge_pin core_clk_east east M4 \
+  [expr { $partition_y + [ord::dbu_to_microns [expr { ([$link_load_top yMax] + [$chunk_valid yMin]) / 2 }]] }]
 
 # Register port, resets and scan on the west edge above the memories
 set memory_top [expr { $margin + 2 * $bitmap_height + 42.0 }]

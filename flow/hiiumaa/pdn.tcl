@@ -13,9 +13,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDDPLL
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
+# Every strap names its nets: left without, pdngen shares the M5 to M7
+# straps with the domain's secondary VDDPLL across the whole core.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0 -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch 10.8 -offset 1.0 -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 22.5 -offset 10.0 -nets {VDD VSS}
 add_pdn_connect -grid core -layers {M1 M2}
@@ -29,9 +31,15 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Memories
+# Each bank draws 1.2 mW through its M4 pins, which the core's M5 straps
+# cross only once a net on the 8.36 um width: with the bumps as sources, the
+# route-4 layout dropped 2.12% at a bitmap bank (limit 2.0). The banks'
+# own M5 straps cross them every 2.16 um.
 define_pdn_grid -name memories -voltage_domains CORE -macro \
   -cells {fakeregfile_128x64 fakeram7_256x32} -halo {1.08 1.08 1.08 1.08}
+add_pdn_stripe -grid memories -layer M5 -width 0.216 -spacing 0.312 -pitch 2.16 -offset 0.6 -nets {VDD VSS}
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6} -cut_pitch 0.078
 
 # Partition
 # Its M7 supply pins take the top's M8 straps.

@@ -28,6 +28,7 @@ set clock_drive_slew 45.0
 set clock_leaf_slew 55.0
 set clock_leaf_size 10
 set clock_leaf_span 25.0
+set clock_leaf_reach 50.0
 set clock_buffer BUFx12_ASAP7_75t_L
 
 set clock_drive_block [ord::get_db_block]
@@ -172,6 +173,7 @@ proc clock_groups { entries } {
 }
 
 set clock_leaf_index 0
+set clock_leaf_feeds 0
 foreach net [expr { $::env(CLOCK_LEAVES) ? [clock_nets] : {} }] {
   lassign [clock_net_pins $net] driver loads
   if { $driver == {} || [llength $loads] < 2 } {
@@ -203,6 +205,90 @@ foreach net [expr { $::env(CLOCK_LEAVES) ? [clock_nets] : {} }] {
   }
   puts [format "Clock leaves: %s, %.1f ps at the slow corner, %d pins in %d groups" \
     $name $worst [llength $loads] [llength $groups]]
+
+  # A split leaves the wire from the driver to the new buffers as long as
+  # before: in route-4 of the top, a BUFx12 reached leaf buffers 120 um away
+  # at 89 ps of slew at the typical corner. Where the buffers' centre lies
+  # more than clock_leaf_reach from the driver, repeaters every
+  # clock_leaf_reach along the way drive them all, so every pin of the net
+  # still gains the same stages.
+  lassign [clock_net_pins $net] - upstream
+  set x 0.0
+  set y 0.0
+  foreach entry $upstream {
+    set x [expr { $x + [lindex $entry 1] / [llength $upstream] }]
+    set y [expr { $y + [lindex $entry 2] / [llength $upstream] }]
+  }
+  lassign $driver - driver_x driver_y
+  set distance [expr { abs($x - $driver_x) + abs($y - $driver_y) }]
+  set repeaters [expr { int($distance / $clock_leaf_reach) }]
+  set repeater_loads [load_pins_of $upstream]
+  for { set repeater $repeaters } { $repeater >= 1 } { incr repeater -1 } {
+    set fraction [expr { double($repeater) / ($repeaters + 1) }]
+    insert_buffer -buffer_cell $clock_buffer -net [get_nets -of_objects [lindex $repeater_loads 0]] \
+      -load_pins $repeater_loads \
+      -location [list [expr { $driver_x + $fraction * ($x - $driver_x) }] [expr { $driver_y + $fraction * ($y - $driver_y) }]] \
+      -buffer_name clock_leaf_feed_$clock_leaf_feeds -net_name clock_leaf_feed_net_$clock_leaf_feeds
+    incr clock_leaf_feeds
+    set new_driver [get_pins -of_objects [get_nets -of_objects [lindex $repeater_loads 0]] -filter "direction == output"]
+    set repeater_loads [get_pins [get_full_name [get_cells -of_objects $new_driver]]/A]
+  }
+  if { $repeaters > 0 } {
+    puts [format "Clock leaves: %s, buffers %.0f um from the driver, %d repeaters" $name $distance $repeaters]
+  }
 }
 estimate_parasitics -placement
-puts "Clock drive buffers: $clock_drive_index, leaf buffers: $clock_leaf_index"
+puts "Clock drive buffers: $clock_drive_index, leaf buffers: $clock_leaf_index, leaf repeaters: $clock_leaf_feeds"
+
+# Weak drivers after the later clock steps
+# Port balance can hang a clock gate or a leaf on any buffer of its branch,
+# the BUFx2 stages of a delay chain too: in route-4 of the top, a completion
+# gate 118 um from such a stage saw 99.9 ps of slew at the typical corner.
+# After those steps, every clock buffer whose loads see more than
+# clock_upsize_slew at the slow corner becomes a BUFx12, or one step
+# stronger if it is one already; those left over are listed.
+set clock_upsize_slew 60.0
+set clock_upsize_ladder {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f}
+proc clock_drive_upsize {} {
+  set swaps 0
+  for { set pass 0 } { $pass < 3 } { incr pass } {
+    set pass_swaps 0
+    foreach net [clock_nets] {
+      lassign [clock_net_pins $net] driver loads
+      if { $driver == {} || [lindex $driver 3] != "iterm" || [llength $loads] == 0 } {
+        continue
+      }
+      set inst [[lindex $driver 0] getInst]
+      if { ![regexp {^(BUFx[0-9]+f?)_(ASAP7_75t_\w+)$} [[$inst getMaster] getName] -> size flavour] } {
+        continue
+      }
+      set worst 0.0
+      foreach pin [load_pins_of $loads] {
+        set worst [expr { max($worst, [get_property $pin slew_max]) }]
+      }
+      set step [lsearch $::clock_upsize_ladder $size]
+      if { $worst <= $::clock_upsize_slew || $step < 0 } {
+        continue
+      }
+      if { $step >= [llength $::clock_upsize_ladder] - 1 } {
+        if { $pass == 2 } {
+          puts [format "Clock upsize: %s (%s) at the top of the ladder, %.1f ps at the slow corner" \
+            [$inst getName] $size $worst]
+        }
+        continue
+      }
+      set strong [lsearch $::clock_upsize_ladder BUFx12]
+      set size [lindex $::clock_upsize_ladder [expr { $step < $strong ? $strong : $step + 1 }]]
+      $inst swapMaster [[ord::get_db] findMaster ${size}_$flavour]
+      puts [format "Clock upsize: %s to %s, %d loads, %.1f ps at the slow corner" [$inst getName] $size \
+        [llength $loads] $worst]
+      incr pass_swaps
+    }
+    estimate_parasitics -placement
+    incr swaps $pass_swaps
+    if { $pass_swaps == 0 } {
+      break
+    }
+  }
+  puts "Clock buffers upsized: $swaps"
+}

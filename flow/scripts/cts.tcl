@@ -61,21 +61,35 @@ foreach inst [$block getInsts] {
 puts "Partition clock pins taken off the tree: [llength $block_pins]"
 
 # Forwarded clock ports off the tree
-# An output port on a register clock net leaves from the depth of the
-# registers, so it joins a leaf net after the tree like a memory pin.
+# Each forwarded clock leaves through its clock buffer and the port buffer.
+# The clock buffer's input comes off the tree here and is fed after it from
+# the depth of the registers, like a memory pin. In route-4 the tree builder
+# had hung it on a delay chain 144 um from the port.
 set clock_ports {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if { [$bterm getIoType] != "OUTPUT" || $net == "NULL" } {
     continue
   }
-  foreach iterm [$net getITerms] {
-    if { [[$iterm getInst] isBlock] } {
-      continue
+  set chain {}
+  for { set depth 0 } { $depth < 4 } { incr depth } {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      }
     }
-    if { [[$iterm getMTerm] getSigType] == "CLOCK" && [[[$iterm getInst] getMaster] isSequential] } {
-      lappend clock_ports [list $bterm [$net getName]]
-      $bterm disconnect
+    if { $driver == "NULL" || ![string match BUFx* [[[$driver getInst] getMaster] getName]] } {
+      break
+    }
+    set inst [$driver getInst]
+    lappend chain $inst
+    set input [$inst findITerm A]
+    set net [$input getNet]
+    set pin [sta::find_pin [$inst getName]/A]
+    if { [llength [$net getITerms]] > 2 && [sta::is_clock $pin] } {
+      lappend clock_ports [list $bterm $input [$net getName] $chain]
+      $input disconnect
       break
     }
   }
@@ -255,12 +269,143 @@ foreach entry $block_pins {
   puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on $net_name"
 }
 
+# Forwarded clock feed
+# The clock and port buffers stand at the port, and a chain of BUFx12
+# repeaters, one every 50 um, carries the clock to the clock buffer from a
+# net of the core clock's tree. The way to a port beside the partition,
+# whose layers block the way across it, runs around the partition's
+# north-west corner and through the north and east channels. The feed first
+# leaves from the net above the leaf nearest the way; the phase step below
+# picks its net once the tree is complete.
+set forward_partition_box {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] && ![string match fake* [[$inst getMaster] getName]] } {
+    set forward_partition_box [$inst getBBox]
+  }
+}
+set core_box [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+# The way from (x, y) to a port's clock buffer, as corner points
+proc forward_way { port x y } {
+  lassign [dict get $::forward_ends $port] end_x end_y east
+  if { $east } {
+    set north_y [expr { ([$::forward_partition_box yMax] + [$::core_box yMax]) / 2 }]
+    set east_x [expr { ([$::forward_partition_box xMax] + [$::core_box xMax]) / 2 }]
+    return [list [list $x $y] [list $x $north_y] [list $east_x $north_y] [list $east_x $end_y] [list $end_x $end_y]]
+  }
+  return [list [list $x $y] [list $x $end_y] [list $end_x $end_y]]
+}
+
+proc forward_length { way } {
+  set length 0
+  for { set leg 1 } { $leg < [llength $way] } { incr leg } {
+    lassign [lindex $way [expr { $leg - 1 }]] x0 y0
+    lassign [lindex $way $leg] x1 y1
+    set length [expr { $length + abs($x1 - $x0) + abs($y1 - $y0) }]
+  }
+  return $length
+}
+
+# Builds the feed of a port from a net, after taking away any earlier one,
+# and returns its length in um
+proc forward_feed { port net } {
+  set block [ord::get_db_block]
+  set input [dict get $::forward_inputs $port]
+  foreach inst [$block getInsts] {
+    if { [string match ${port}_feed_* [$inst getName]] } {
+      set output [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+    }
+  }
+  $input disconnect
+  set start_x 0
+  set start_y 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      lassign [[$iterm getInst] getLocation] start_x start_y
+    }
+  }
+  set way [forward_way $port $start_x $start_y]
+  set length [forward_length $way]
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
+  set repeaters [expr { int($length / (50.0 * $units)) }]
+  set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  for { set repeater 1 } { $repeater <= $repeaters } { incr repeater } {
+    set left [expr { $length * double($repeater) / ($repeaters + 1) }]
+    for { set leg 1 } { $leg < [llength $way] } { incr leg } {
+      lassign [lindex $way [expr { $leg - 1 }]] x0 y0
+      lassign [lindex $way $leg] x1 y1
+      set leg_length [expr { abs($x1 - $x0) + abs($y1 - $y0) }]
+      if { $left <= $leg_length || $leg == [llength $way] - 1 } {
+        set fraction [expr { $leg_length > 0 ? min(1.0, double($left) / $leg_length) : 0.0 }]
+        set x [expr { round($x0 + $fraction * ($x1 - $x0)) }]
+        set y [expr { round($y0 + $fraction * ($y1 - $y0)) }]
+        break
+      }
+      set left [expr { $left - $leg_length }]
+    }
+    set inst [odb::dbInst_create $block $master ${port}_feed_$repeater]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $net
+    set net [odb::dbNet_create $block ${port}_feed_${repeater}_net]
+    $net setSigType CLOCK
+    [$inst findITerm Y] connect $net
+  }
+  $input connect $net
+  return [expr { double($length) / $units }]
+}
+
+set forward_ends {}
+set forward_roots {}
+set forward_chain_insts {}
+set forward_inputs {}
+set forward_pins {}
 foreach entry $clock_ports {
-  lassign $entry bterm net_name
+  lassign $entry bterm input net_name chain
+  set port [$bterm getName]
   set box [$bterm getBBox]
-  set best [nearest_leaf [$block findNet $net_name] [$box xCenter] [$box yCenter]]
-  $bterm connect $best
-  puts "[$bterm getName] on [$best getName]"
+  set pin_x [$box xCenter]
+  set pin_y [$box yCenter]
+  set east [expr { $forward_partition_box != {} && $pin_x > [$forward_partition_box xMax] }]
+
+  # Buffers at the port
+  set offset 0
+  foreach inst $chain {
+    set width [[$inst getMaster] getWidth]
+    if { $east } {
+      set offset [expr { $offset + $width }]
+      $inst setLocation [expr { [$core_box xMax] - $offset }] [expr { $pin_y - $row_height / 2 }]
+    } else {
+      set offset [expr { $offset + $row_height }]
+      $inst setLocation [expr { $pin_x - $width / 2 }] [expr { [$core_box yMax] - $offset }]
+    }
+  }
+  lassign [[$input getInst] getLocation] end_x end_y
+  dict set forward_ends $port [list $end_x $end_y $east]
+  dict set forward_inputs $port $input
+  dict set forward_pins $port [[lindex $chain 0] getName]/Y
+  dict set forward_roots $port $net_name
+  foreach inst $chain {
+    dict set forward_chain_insts [$inst getName] 1
+  }
+
+  if { $east } {
+    set leaf [nearest_leaf [$block findNet $net_name] [$forward_partition_box xMin] \
+      [expr { ([$forward_partition_box yMax] + [$core_box yMax]) / 2 }]]
+  } else {
+    set leaf [nearest_leaf [$block findNet $net_name] $end_x $end_y]
+  }
+  set feed $leaf
+  foreach driver [$leaf getITerms] {
+    if { [$driver isOutputSignal] && [[$driver getInst] findITerm A] != "NULL" } {
+      set feed [[[$driver getInst] findITerm A] getNet]
+    }
+  }
+  set length [forward_feed $port $feed]
+  puts [format "%s fed from %s over %.0f um" $port [$feed getName] $length]
 }
 
 # Partition clock feed
@@ -387,6 +532,134 @@ if { $::env(PORT_BALANCE) } {
   source $::env(PROJECT_DIR)/flow/scripts/constraints.tcl
   estimate_parasitics -placement
 }
+
+# Forwarded clock phase
+# Each copy should leave at the core clock's mean register arrival at the
+# slow corner. The first feed gives the delay of the way per um. Every net of
+# the core clock's tree driven by a buffer is then ranked by how near its
+# arrival plus the delay of the way from its driver comes to the mean, and
+# the feed is built again from the best few and measured on new parasitics.
+# The arrival is taken at the port buffer's output, whose wire to the port
+# is short, since the port itself carries the generated clock.
+proc forward_arrival { pin } {
+  set arrival [::clock_arrival::at_vertex [lindex [[sta::find_pin $pin] vertices] 0] rise]
+  if { ![dict exists $arrival core_clk ss] } {
+    return {}
+  }
+  return [expr { 1e12 * [dict get $arrival core_clk ss] }]
+}
+proc forward_offset { pin } {
+  sta::worst_slack_cmd max
+  lassign [::clock_arrival::measure core_clk] name pins means
+  set arrival [forward_arrival $pin]
+  if { $arrival == {} } {
+    error "no core_clk arrival at $pin"
+  }
+  return [expr { $arrival - 1e12 * [dict get $means ss] }]
+}
+proc forward_source { port } {
+  set input [dict get $::forward_inputs $port]
+  set net [$input getNet]
+  while { 1 } {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      }
+    }
+    if { $driver == "NULL" || ![string match ${port}_feed_* [[$driver getInst] getName]] } {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+# The nets below a root through buffers only, so that no clock gate stands
+# ahead of the forwarded copy
+proc buffer_tree_nets { root } {
+  set found {}
+  set pending [list $root]
+  while { [llength $pending] > 0 } {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lappend found $net
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] && [string match BUFx* [[[$iterm getInst] getMaster] getName]] } {
+        set output [[$iterm getInst] findITerm Y]
+        if { [$output getNet] != "NULL" } {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+foreach port [dict keys $forward_pins] {
+  set pin [dict get $forward_pins $port]
+  set start [forward_offset $pin]
+  lassign [::clock_arrival::measure core_clk] name pins means
+  set mean [expr { 1e12 * [dict get $means ss] }]
+  set source [forward_source $port]
+  set source_arrival {}
+  set source_length 0.0
+  foreach iterm [$source getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set source_arrival [forward_arrival [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      lassign [[$iterm getInst] getLocation] x y
+      set source_length [expr { double([forward_length [forward_way $port $x $y]]) / $units }]
+    }
+  }
+  if { $source_arrival == {} || $source_length <= 0 } {
+    error "the feed of $port has no measurable source"
+  }
+  set per_um [expr { ($start + $mean - $source_arrival) / $source_length }]
+  set ranked {}
+  foreach net [buffer_tree_nets [$block findNet [dict get $forward_roots $port]]] {
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isOutputSignal] || ![string match BUFx* [[[$iterm getInst] getMaster] getName]] } {
+        continue
+      }
+      set driver_name [[$iterm getInst] getName]
+      if { [string match *_feed_* $driver_name] || [string match partition_clock_feed* $driver_name] || \
+           [dict exists $forward_chain_insts $driver_name] } {
+        continue
+      }
+      set driver_pin $driver_name/[[$iterm getMTerm] getName]
+      if { ![sta::is_clock [sta::find_pin $driver_pin]] } {
+        continue
+      }
+      set arrival [forward_arrival $driver_pin]
+      if { $arrival == {} } {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      set length [expr { double([forward_length [forward_way $port $x $y]]) / $units }]
+      lappend ranked [list $net [expr { abs($arrival + $per_um * $length - $mean) }]]
+    }
+  }
+  set best $source
+  set best_offset $start
+  foreach candidate [lrange [lsort -real -index 1 $ranked] 0 3] {
+    forward_feed $port [lindex $candidate 0]
+    estimate_parasitics -placement
+    set trial [forward_offset $pin]
+    puts [format "%s from %s: %.1f ps" $port [[lindex $candidate 0] getName] $trial]
+    if { abs($trial) < abs($best_offset) } {
+      set best [lindex $candidate 0]
+      set best_offset $trial
+    }
+  }
+  set length [forward_feed $port $best]
+  estimate_parasitics -placement
+  puts [format "%s: %.1f ps from the core clock's mean at the slow corner, fed from %s over %.0f um (%.1f ps first)" \
+    $port [forward_offset $pin] [$best getName] $length $start]
+}
+
+# Weak clock drivers, last, since the steps above hang loads on any buffer
+if { $::env(CLOCK_DRIVE) } {
+  clock_drive_upsize
+}
 report_stage 6_cts_tree
 
 # Timing repair
@@ -394,12 +667,12 @@ report_stage 6_cts_tree
 # 50 ps of hold. The margin covers the few ps that flat timing loses inside a
 # block.
 source $::env(PROJECT_DIR)/flow/scripts/partition_nets.tcl
-repair_design -slew_margin 15 -cap_margin 10
+repair_design_all -slew_margin 15 -cap_margin 10
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 10 -max_buffer_percent 50
 # A hold delay cell can be left driving a wide net (see groute.tcl).
-repair_design -slew_margin 15 -cap_margin 10
+repair_design_all -slew_margin 15 -cap_margin 10
 
 # Legalization
 set_placement_padding -global -left $::env(PLACE_PADDING) -right $::env(PLACE_PADDING)

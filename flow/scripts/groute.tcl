@@ -40,10 +40,10 @@ source $::env(PROJECT_DIR)/flow/scripts/partition_nets.tcl
 # of the top at 3561867, a hold delay cell left driving a data net to 64
 # message-state registers gave 475 ps of slew there (limit 320), which no
 # later step repaired.
-repair_design -slew_margin 15 -cap_margin 10
+repair_design_all -slew_margin 15 -cap_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 50
-repair_design -slew_margin 15 -cap_margin 10
+repair_design_all -slew_margin 15 -cap_margin 10
 global_route -start_incremental
 set_placement_padding -global -left $::env(PLACE_PADDING) -right $::env(PLACE_PADDING)
 # At the top some hold buffers found no free site within the default search
@@ -62,7 +62,7 @@ for { set round 2 } { $round <= $::env(HOLD_ROUNDS) } { incr round } {
   estimate_parasitics -global_routing
   global_route -start_incremental
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 50
-  repair_design -slew_margin 15 -cap_margin 10
+  repair_design_all -slew_margin 15 -cap_margin 10
   set_placement_padding -global -left $::env(PLACE_PADDING) -right $::env(PLACE_PADDING)
   detailed_placement -max_displacement {2000 400}
   set_placement_padding -global -left 0 -right 0

@@ -15,8 +15,8 @@ foreach lef $macro_lefs {
 
 # Timing views
 source $platform/liberty_suppressions.tcl
-# ss is the slow corner (0.63 V, 100 C), tt the typical one (0.7 V, 0 C) and
-# ff the fast one (0.77 V, 25 C).
+# ss is the slow corner (0.63 V, 100 C), tt the typical one (0.7 V, 25 C) and
+# ff the fast one (0.77 V, 0 C).
 set corners $::env(CORNERS)
 set corner_option {}
 if { [llength $corners] > 1 } {

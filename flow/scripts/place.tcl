@@ -5,12 +5,8 @@ read_db $::env(BUILD_DIR)/5_1_global_place.odb
 source $::env(PROJECT_DIR)/flow/scripts/constraints.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
-# scan_en is held by case analysis in both modes, and repair_design skips
-# constant nets, so the case is lifted while its buffer tree is built.
-unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
-repair_design
-set_case_analysis 0 [get_ports scan_en]
+repair_design_all
 global_connect
 source $::env(PROJECT_DIR)/flow/scripts/supply_pins.tcl
 

@@ -26,13 +26,7 @@ report_stage 6_2_shift_before_repair
 
 repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN) -max_buffer_percent 10
 # A hold delay cell can be left driving a wide net (see groute.tcl).
-# scan_mode is held by case analysis in both modes, and repair_design skips
-# constant nets, so the case is lifted while it repairs: in the clean build
-# of 68076f3 the clock muxes' select inputs, behind scan_mode, reached
-# 321.8 ps of slew at SS (limit 320).
-unset_case_analysis [get_ports scan_mode]
-repair_design -slew_margin 15 -cap_margin 10
-set_case_analysis 1 [get_ports scan_mode]
+repair_design_all -slew_margin 15 -cap_margin 10
 
 set_placement_padding -global -left $::env(PLACE_PADDING) -right $::env(PLACE_PADDING)
 detailed_placement -max_displacement {2000 400}

@@ -1,8 +1,10 @@
 # spray_core outline, cost banks and pins
 
 # Outline
-# The strip spans the top's core height, less the 0.288 um that aligns its
-# M6 pins with the top's tracks: 141.75 um. At placement with six slots it
+# The strip is 141.75 um (525 rows) high. In the top's core of 147.42 um it
+# stands on the south edge and leaves a channel of 5.5 um of rows above it
+# for the buffers of the command pins, and one of 4.32 um east of it for
+# those of the transport pins. At placement with six slots it
 # holds 3,512 um2 of cells and taps and 2,247 um2 of banks (8 x 8.36 x
 # 33.6 um), so 58% needs 9,929 um2 of core, 71.1 um wide under 139.59 um of
 # rows. With 1.08 um margins the die is 73.44 um wide (57.9%), a multiple

@@ -35,13 +35,14 @@ for tool in verilator yosys perl; do
 done
 
 # Inputs
-build=build/scan/$level
+root=${BUILD:-build}
+build=$root/scan/$level
 mkdir -p $build
-netlists=(build/$level/5_stitch.v)
-chain_files=(build/$level/scan_chains.txt)
+netlists=($root/$level/5_stitch.v)
+chain_files=($root/$level/scan_chains.txt)
 if [ $level = hiiumaa ]; then
-  netlists+=(build/spray_core/5_stitch.v)
-  chain_files+=(build/spray_core/scan_chains.txt)
+  netlists+=($root/spray_core/5_stitch.v)
+  chain_files+=($root/spray_core/scan_chains.txt)
 fi
 for file in "${netlists[@]}" "${chain_files[@]}"; do
   [ -s "$file" ] || fail "$file is missing (make stitch-$level)"
@@ -75,7 +76,7 @@ echo "scan $level: chain lengths ${lengths[*]}"
 if [ $mode = broken ]; then
   broken_chain=3
   names=($(awk -v chain=$broken_chain '$1 == chain && $2 >= 98 && $2 <= 100 { gsub(/\\/, "", $3); print $3 }' \
-    build/$level/scan_chains.txt))
+    $root/$level/scan_chains.txt))
   [ ${#names[@]} -eq 3 ] || fail "chain $broken_chain is too short to break"
   netlists[0]=$build/broken.v
   BEFORE=${names[0]} TARGET=${names[2]} perl -0777 -ne '
@@ -93,7 +94,7 @@ if [ $mode = broken ]; then
     s/\Q$connections\E/$rewired/;
     print STDERR "scan: SI of $ENV{TARGET} moved from $old to $net\n";
     print;
-  ' build/$level/5_stitch.v > $build/broken.v
+  ' $root/$level/5_stitch.v > $build/broken.v
 fi
 
 # Cell models

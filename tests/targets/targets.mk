@@ -23,11 +23,11 @@ TARGET_ENV = PROJECT_DIR=$(PROJECT_DIR) FLOW_HOME=$(FLOW_HOME) \
 # Every check runs, and the target fails if any did.
 .PHONY: check-targets check-targets-negative
 check-targets:
-	$(MAKE) -k slvt-share flat-utilization idle-power clock-slew flat-timing
+	$(MAKE) -k slvt-share flat-utilization idle-power clock-slew flat-timing forwarded-clock pll-layout
 
 check-targets-negative:
 	$(MAKE) -k slvt-share-negative flat-utilization-negative idle-power-negative clock-slew-negative \
-	  flat-timing-negative
+	  flat-timing-negative forwarded-clock-negative pll-layout-negative cell-classes-negative
 
 # Negative runs
 # A negative run passes only when its check fails on the broken input for
@@ -99,3 +99,43 @@ flat-timing:
 
 flat-timing-negative:
 	$(call expect_failure,$(TARGET_ENV) OUT_DIR=$(TARGETS_BUILD)/flat-timing bash tests/targets/flat_timing.sh --broken,^FAIL flat-timing func ss setup: worst slack)
+
+# Forwarded clock phase
+include tests/targets/forwarded_clock.mk
+
+# PLL surroundings in the final top layout
+# Each negative run changes one thing in memory and must fail on its own
+# line: a logic cell 3 um from the PLL, an M4 wire across it, a VDD shape on
+# a VDDPLL strap, and the PLL 10 um east of the centre line.
+PLL_LAYOUT = $(OPENROAD) tests/views/check_pll_layout.tcl
+PLL_LAYOUT_BREAKS := keepout crossing supply centre
+pll_layout_reason_keepout := ^FAIL pll-layout keepout-logic: .* 3\.000 um
+pll_layout_reason_crossing := ^FAIL pll-layout crossing: .*elsewhere: M4 1
+pll_layout_reason_supply := ^FAIL pll-layout supply-apart: [1-9]
+pll_layout_reason_centre := ^FAIL pll-layout centre:
+
+.PHONY: pll-layout pll-layout-negative $(addprefix pll-layout-negative-,$(PLL_LAYOUT_BREAKS))
+pll-layout:
+	ODB_FILE=$(TARGET_TOP_ODB) $(PLL_LAYOUT)
+
+pll-layout-negative: $(addprefix pll-layout-negative-,$(PLL_LAYOUT_BREAKS))
+
+$(addprefix pll-layout-negative-,$(PLL_LAYOUT_BREAKS)): pll-layout-negative-%:
+	$(call expect_failure,ODB_FILE=$(TARGET_TOP_ODB) PLL_LAYOUT_BREAK=$* $(PLL_LAYOUT),$(pll_layout_reason_$*))
+
+# Standard cells by class
+# Both levels at placement and after routing, for the run records.
+CELL_CLASS_ODBS ?= $(foreach level,$(LEVELS),$(BUILD)/$(level)/5_place.odb $(BUILD)/$(level)/final.odb)
+
+.PHONY: cell-classes cell-classes-negative
+cell-classes:
+	@mkdir -p $(TARGETS_BUILD)/cell-classes
+	for odb in $(CELL_CLASS_ODBS); do \
+	  ODB_FILE=$$odb $(OPENROAD) tests/targets/cell_classes.tcl || exit 1; \
+	done 2>&1 | tee $(TARGETS_BUILD)/cell-classes/cell_classes.log
+
+# The broken database is a text file.
+cell-classes-negative:
+	@mkdir -p $(TARGETS_BUILD)/cell-classes
+	echo "not a database" > $(TARGETS_BUILD)/cell-classes/broken.odb
+	$(call expect_failure,ODB_FILE=$(TARGETS_BUILD)/cell-classes/broken.odb $(OPENROAD) tests/targets/cell_classes.tcl,^FAIL cell-classes: cannot read)

@@ -1,0 +1,190 @@
+#!/usr/bin/env bash
+# Read-back of the hand-off views of both levels
+
+check=check-views
+source "$(dirname "$0")/../targets/common.sh" "$@"
+
+for tool in openroad klayout sha256sum perl; do
+  command -v $tool > /dev/null || fail "$tool not found"
+done
+handoff=${HANDOFF_DIR:-build/handoff}
+[ -d "$handoff" ] || fail "no hand-off folder $handoff"
+mkdir -p $out
+
+levels=(hiiumaa spray_core)
+modes=(func shift)
+read_gds=1
+session_timeout=${SESSION_TIMEOUT:-1200}
+
+# Broken copy
+# The top's LEF loses the pin ll_valid and the manifest takes its new
+# checksum, so that the pin is the only fault. Only the sessions that read
+# the top's LEF run.
+if [ $variant = broken ]; then
+  grep -q '^  PIN ll_valid$' "$handoff/hiiumaa.lef" || fail "$handoff/hiiumaa.lef has no pin ll_valid to remove"
+  broken=$out/handoff
+  rm -rf $broken
+  mkdir -p $broken
+  for file in "$handoff"/*; do
+    ln -s "$(realpath "$file")" $broken/
+  done
+  rm $broken/hiiumaa.lef $broken/manifest.tsv
+  perl -0pe 's/^  PIN ll_valid\n.*?^  END ll_valid\n//ms' "$handoff/hiiumaa.lef" > $broken/hiiumaa.lef
+  grep -q 'PIN ll_valid' $broken/hiiumaa.lef && fail "pin ll_valid is still in the broken LEF"
+  sum=$(sha256sum $broken/hiiumaa.lef | cut -d' ' -f1)
+  awk -F'\t' -v OFS='\t' -v sum=$sum '$1 == "hiiumaa.lef" { $8 = sum } { print }' \
+    "$handoff/manifest.tsv" > $broken/manifest.tsv
+  echo "$check: pin ll_valid removed from the top's LEF in $broken"
+  handoff=$broken
+  levels=(hiiumaa)
+  modes=(func)
+  read_gds=0
+fi
+
+failures=0
+verdict() {
+  echo "$1"
+  [[ $1 == FAIL* ]] && failures=$((failures + 1))
+  return 0
+}
+
+# Manifest
+# Every view of both levels is listed once, with its level, corner, mode,
+# run, commit and checksum.
+manifest=$handoff/manifest.tsv
+manifest_failures=$failures
+declare -A expected listed
+for level in hiiumaa spray_core; do
+  expected[$level.gds]="$level gds - -"
+  expected[$level.lef]="$level lef - -"
+  for corner in ss tt ff; do
+    expected[${level}_$corner.lib]="$level liberty $corner func"
+  done
+  expected[$level.v]="$level verilog - -"
+  expected[$level.spef]="$level spef - -"
+  expected[$level.sdc]="$level sdc - func"
+  expected[${level}_shift.sdc]="$level sdc - shift"
+done
+if [ ! -r $manifest ]; then
+  verdict "FAIL $check manifest: cannot read $manifest"
+else
+  header=$(head -1 $manifest)
+  [ "$header" = "$(printf 'file\tlevel\tview\tcorner\tmode\trun\tcommit\tsha256')" ] ||
+    verdict "FAIL $check manifest: unexpected header: $header"
+  while IFS=$'\t' read -r file level view corner mode run commit sum extra; do
+    if [ -z "$sum" ] || [ -n "$extra" ]; then
+      verdict "FAIL $check manifest: unparsed line for ${file:-an empty name}"
+      continue
+    fi
+    if [ -z "${expected[$file]:-}" ]; then
+      verdict "FAIL $check manifest: $file is not a hand-off view"
+      continue
+    fi
+    [ -n "${listed[$file]:-}" ] && verdict "FAIL $check manifest: $file is listed twice"
+    listed[$file]=1
+    if [ -n "${listed_run:-}" ] && [ "$run $commit" != "$listed_run $listed_commit" ]; then
+      verdict "FAIL $check manifest: $file is of run $run ($commit), the others of $listed_run ($listed_commit)"
+    fi
+    listed_run=$run
+    listed_commit=$commit
+    [ "$level $view $corner $mode" = "${expected[$file]}" ] ||
+      verdict "FAIL $check manifest: $file is given as $level $view $corner $mode, not ${expected[$file]}"
+    [[ $commit =~ ^[0-9a-f]{40}$ ]] || verdict "FAIL $check manifest: $file has no commit ($commit)"
+    [ -n "$run" ] && [ "$run" != "-" ] || verdict "FAIL $check manifest: $file has no run"
+    if [ ! -r "$handoff/$file" ]; then
+      verdict "FAIL $check manifest: cannot read $handoff/$file"
+    elif [ "$(sha256sum "$handoff/$file" | cut -d' ' -f1)" != "$sum" ]; then
+      verdict "FAIL $check manifest: the checksum of $file differs from the manifest"
+    fi
+  done < <(tail -n +2 $manifest)
+  for file in "${!expected[@]}"; do
+    [ -n "${listed[$file]:-}" ] || verdict "FAIL $check manifest: $file is not listed"
+  done
+  if [ $failures -eq $manifest_failures ]; then
+    verdict "PASS $check manifest: ${#listed[@]} views of run $listed_run (commit ${listed_commit:0:12}), every checksum matches"
+  fi
+fi
+
+# GDS
+# One top cell of the level's name and of its LEF's size, and at the top the
+# partition's layout, merged in at the partition's size.
+lef_size() {
+  sed -n 's/^  SIZE \([0-9.]*\) BY \([0-9.]*\) ;$/0.000 0.000 \1 \2/p' "$1" | head -1 |
+    awk '{ printf "%.3f %.3f %.3f %.3f", $1, $2, $3, $4 }'
+}
+if [ $read_gds = 1 ]; then
+  for level in "${levels[@]}"; do
+    gds=$handoff/$level.gds
+    cells=$level
+    [ $level = hiiumaa ] && cells="hiiumaa spray_core"
+    if ! klayout -b -rd gds="$gds" -rd cells="$cells" -r tests/views/gds_cells.py > $out/${level}_gds.log 2>&1; then
+      verdict "FAIL $check $level gds: klayout cannot read $gds (log $out/${level}_gds.log)"
+      continue
+    fi
+    gds_failures=$failures
+    tops=$(awk '$1 == "top" { print $2 }' $out/${level}_gds.log | xargs)
+    [ "$tops" = "$level" ] || verdict "FAIL $check $level gds: top cells '$tops', not $level"
+    for cell in $cells; do
+      size=$(lef_size $handoff/$cell.lef)
+      extent=$(awk -v cell=$cell '$1 == "cell" && $2 == cell { $1 = ""; $2 = ""; print }' $out/${level}_gds.log | xargs)
+      [ -n "$size" ] || verdict "FAIL $check $level gds: no SIZE in $handoff/$cell.lef"
+      [ "$extent" = "$size" ] || verdict "FAIL $check $level gds: $cell spans '$extent' um, its LEF '$size'"
+    done
+    if [ $failures -eq $gds_failures ]; then
+      verdict "PASS $check $level gds: top cell $level, $cells as large as their LEF"
+    fi
+  done
+fi
+
+# OpenROAD sessions
+# The netlist sessions come first, since the views session holds the LEF
+# pins to the ports of the linked netlist. Every part that a session must
+# judge needs a verdict of its own.
+sessions=0
+session() {
+  local name=$1
+  local level=$2
+  local parts=$3
+  shift 3
+  local log=$out/$name.log
+  env "$@" HANDOFF_DIR=$handoff OUT=$out PROJECT_DIR=$PROJECT_DIR FLOW_HOME=$FLOW_HOME \
+    timeout $session_timeout openroad -no_init -exit -threads 4 tests/views/check_views.tcl > $log 2>&1
+  local status=$?
+  sessions=$((sessions + 1))
+  local verdicts
+  verdicts=$(grep -E "^(PASS|FAIL|REPORT) $check" $log)
+  if [ -n "$verdicts" ]; then
+    while IFS= read -r line; do
+      verdict "$line"
+    done <<< "$verdicts"
+  fi
+  if [ $status -eq 124 ]; then
+    verdict "FAIL $check $name: openroad did not finish within $session_timeout s (log $log)"
+  elif ! grep -qE "^(PASS|FAIL) $check" <<< "$verdicts"; then
+    verdict "FAIL $check $name: no verdict from openroad (log $log)"
+  elif [ $status -ne 0 ] && ! grep -q "^FAIL" <<< "$verdicts"; then
+    verdict "FAIL $check $name: openroad exited with $status (log $log)"
+  fi
+  local part
+  IFS=, read -ra parts <<< "$parts"
+  for part in "${parts[@]}"; do
+    grep -qE "^(PASS|FAIL) $check $level $part( [a-z]+)?:" <<< "$verdicts" ||
+      verdict "FAIL $check $name: no verdict on $part (log $log)"
+  done
+}
+
+for level in "${levels[@]}"; do
+  rm -f $out/${level}_ports.txt
+  for mode in "${modes[@]}"; do
+    session ${level}_netlist_$mode $level "link $mode,spef $mode,sdc $mode" LEVEL=$level STAGE=netlist MODE=$mode
+  done
+  parts=lef,liberty
+  [ $level = hiiumaa ] && parts=lef,interface,liberty
+  session ${level}_views $level $parts LEVEL=$level STAGE=views
+done
+
+if [ $failures -gt 0 ]; then
+  echo "FAIL $check: $failures faults in the manifest, GDS and $sessions sessions"
+  exit 1
+fi
+echo "PASS $check: manifest, GDS and $sessions sessions without a fault"
