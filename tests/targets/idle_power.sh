@@ -132,8 +132,9 @@ for window in idle load; do
 done
 
 # Power
-# Each window's session reads the flat layout and its dump in about 80 s,
-# so one that runs past the timeout is stopped and fails.
+# Each window's session reads the flat layout and its dump and sums the
+# groups in about 2 minutes, so one that runs past the timeout is stopped
+# and fails.
 session_timeout=${SESSION_TIMEOUT:-1200}
 pids=()
 for window in idle load; do
@@ -173,6 +174,68 @@ for window in idle load; do
   standard_cells[$window]=$value
 done
 
+# Report by level and group
+# Every window must give every group, or the report would hide a gap.
+report=$out/power_report.txt
+{
+  echo "Standard-cell power at TT by level and group, mW"
+  echo "top netlist        $top_netlist"
+  echo "partition netlist  $partition_netlist"
+  echo "idle window        $idle_from to $idle_to ns"
+  echo "full-load window   $load_from to $load_to ns"
+  echo
+  cat $out/power_idle.log $out/power_load.log | awk '
+    $1 == "GROUP" && NF == 5 && $5 ~ /^[0-9]+(\.[0-9]+)?$/ { value[$3, $4, $2] = $5; seen[$3, $4, $2] = 1 }
+    END {
+      split("hiiumaa spray_core", levels, " ")
+      split("clock_ungated clock_gated registers combinational leakage", groups, " ")
+      split("memories pll", macros, " ")
+      label["clock_ungated"] = "clock tree ahead of the gates"
+      label["clock_gated"] = "gated clock tree"
+      label["registers"] = "registers"
+      label["combinational"] = "combinational"
+      label["leakage"] = "leakage"
+      label["memories"] = "memories"
+      label["pll"] = "PLL"
+      printf "%-11s %-30s %9s %11s\n", "level", "group", "idle", "full load"
+      for (l = 1; l <= 2; l++) {
+        for (g = 1; g <= 5; g++) {
+          for (w = 1; w <= 2; w++) {
+            window = w == 1 ? "idle" : "load"
+            if (!((levels[l], groups[g], window) in seen)) {
+              printf "FAIL idle-power: no %s %s figure for the %s window\n", levels[l], groups[g], window
+              exit 1
+            }
+            cells[levels[l], window] += value[levels[l], groups[g], window]
+            all[window] += value[levels[l], groups[g], window]
+          }
+          printf "%-11s %-30s %9.3f %11.3f\n", levels[l], label[groups[g]],
+            value[levels[l], groups[g], "idle"], value[levels[l], groups[g], "load"]
+        }
+        printf "%-11s %-30s %9.3f %11.3f\n", levels[l], "standard cells", cells[levels[l], "idle"], cells[levels[l], "load"]
+      }
+      printf "%-11s %-30s %9.3f %11.3f\n", "both", "standard cells", all["idle"], all["load"]
+      for (l = 1; l <= 2; l++) {
+        for (m = 1; m <= 2; m++) {
+          for (w = 1; w <= 2; w++) {
+            window = w == 1 ? "idle" : "load"
+            if (!((levels[l], macros[m], window) in seen)) {
+              printf "FAIL idle-power: no %s %s figure for the %s window\n", levels[l], macros[m], window
+              exit 1
+            }
+          }
+          if (macros[m] == "pll" && levels[l] != "hiiumaa")
+            continue
+          printf "%-11s %-30s %9.3f %11.3f\n", levels[l], label[macros[m]],
+            value[levels[l], macros[m], "idle"], value[levels[l], macros[m], "load"]
+        }
+      }
+    }'
+} > $report
+grep '^FAIL' $report && exit 1
+cat $report
+
+echo >> $report
 awk -v idle=${standard_cells[idle]} -v load=${standard_cells[load]} -v limit=$limit_pct -v variant=$variant '
   BEGIN {
     if (load <= 0) {
@@ -184,4 +247,4 @@ awk -v idle=${standard_cells[idle]} -v load=${standard_cells[load]} -v limit=$li
     printf "%s idle-power%s: idle %.3f mW is %.1f%% of full load %.3f mW (standard cells, TT, netlist activity), limit %s%%\n",
       verdict, variant == "broken" ? " (idle window under load)" : "", idle, ratio, load, limit
     exit verdict == "PASS" ? 0 : 1
-  }'
+  }' | tee -a $report
