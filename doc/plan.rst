@@ -371,16 +371,21 @@ Power grid
 Signals use M1 to M7. The top's grid has M8 and M9 straps fed from a
 flip-chip bump array on a 45 um pitch, with VDD and VSS bumps in a
 checkerboard, each on one strap of the M9 pairs, which repeat every 22.5 um.
-Below M8 the grid has M1 and M2 followpins and M5, M6 and M7 straps, and the
-memories' M4 pins are joined from M5. The partition brings its supply pins
-up to M7, where the top's M8 straps land on them.
+Below M8 the grid has M1 and M2 followpins and M5, M6 and M7 straps of VDD
+and VSS. Each memory has M5 straps of its own every 2.16 um, which take its
+M4 supply pins up to the core's M6 straps. The partition brings its supply
+pins up to M7, where the top's M8 straps land on them. Sign-off feeds the
+top's grid at the bump sites, three points along the strap under each pad
+(``signoff/bump_sources.py`` writes them), and not over whole straps.
 
 ``VDDPLL`` is a net of its own. Two M9 straps cross the PLL between the VDD
-and VSS pairs and reach its M8 pins, fed by two bumps just north of the
-keep-out. They run the whole core height, because the grid generator does
+and VSS pairs and reach its M8 pins, fed by two bumps over the PLL, one on
+each strap. From bumps north of the keep-out, the 1.6 um straps alone would
+drop about 1.7% of the supply on the way to the PLL's pins. They run the whole core height, because the grid generator does
 not shorten them, and touch no other net. ``VSS`` reaches the PLL's ground
 pins through the core's M9 straps, so the ground is joined in metal.
 
 The static drop limit of 2.5% per rail is shared out: 0.5% inside the
-partition and 2.0% at the top, ``VDDPLL`` included. Each SRAM is assumed to
-draw 1.2 mW and the PLL 4 mW.
+partition and 2.0% at the top, ``VDDPLL`` included. The drop is computed
+with each SRAM at its Liberty power plus 1.2 mW of margin, and the PLL at
+4 mW.

@@ -12,8 +12,10 @@ STRAP_WIDTH = 1.6
 STRAP_SPACING = 2.4
 ROW_PITCH = 22.5
 PLL = (106.32, 2.16, 136.32, 32.16)
-KEEPOUT = 6.0
 PLL_STRAPS = (7.5, 14.5)
+# Centres of the PLL's VDDPLL bars on M8, from its own origin
+PLL_BAR_FIRST = 4.356
+PLL_BAR_PITCH = 6.08
 
 # A bump pad is about 16 um across, so each bump feeds its strap at three
 # points 7.5 um apart.
@@ -48,11 +50,13 @@ def main():
         for row, y in enumerate(rows):
             if (pair + row) % 2 == 1:
                 sources["VSS"] += points(x, y)
-    # The two VDDPLL bumps stand on their straps just north of the keep-out.
-    pll_y = PLL[3] + KEEPOUT + 8.0
+    # The two VDDPLL bumps stand over the PLL, one on each of its straps, the
+    # first over the PLL's three southern M8 supply bars and the second over
+    # its three northern ones. Their feed points lie on the bars, where the
+    # straps meet them.
     sources["VDDPLL"] = []
-    for offset in PLL_STRAPS:
-        sources["VDDPLL"] += points(PLL[0] + offset, pll_y)
+    for strap, bars in zip(PLL_STRAPS, ((0, 1, 2), (2, 3, 4))):
+        sources["VDDPLL"] += [(PLL[0] + strap, PLL[1] + PLL_BAR_FIRST + PLL_BAR_PITCH * bar) for bar in bars]
 
     lines = ["# Bump feed points, written by signoff/bump_sources.py"]
     for net, found in sources.items():

@@ -138,7 +138,7 @@ to_ns = "load_end_ns"
 # Bump feed points, written by signoff/bump_sources.py
 sources.VDD = [["M9", 12.160, 8.370], ["M9", 12.160, 15.870], ["M9", 12.160, 45.870], ["M9", 12.160, 53.370], ["M9", 12.160, 60.870], ["M9", 12.160, 90.870], ["M9", 12.160, 98.370], ["M9", 12.160, 105.870], ["M9", 12.160, 135.870], ["M9", 12.160, 143.370], ["M9", 34.660, 23.370], ["M9", 34.660, 30.870], ["M9", 34.660, 38.370], ["M9", 34.660, 68.370], ["M9", 34.660, 75.870], ["M9", 34.660, 83.370], ["M9", 34.660, 113.370], ["M9", 34.660, 120.870], ["M9", 34.660, 128.370], ["M9", 57.160, 8.370], ["M9", 57.160, 15.870], ["M9", 57.160, 45.870], ["M9", 57.160, 53.370], ["M9", 57.160, 60.870], ["M9", 57.160, 90.870], ["M9", 57.160, 98.370], ["M9", 57.160, 105.870], ["M9", 57.160, 135.870], ["M9", 57.160, 143.370], ["M9", 79.660, 23.370], ["M9", 79.660, 30.870], ["M9", 79.660, 38.370], ["M9", 79.660, 68.370], ["M9", 79.660, 75.870], ["M9", 79.660, 83.370], ["M9", 79.660, 113.370], ["M9", 79.660, 120.870], ["M9", 79.660, 128.370], ["M9", 102.160, 8.370], ["M9", 102.160, 15.870], ["M9", 102.160, 45.870], ["M9", 102.160, 53.370], ["M9", 102.160, 60.870], ["M9", 102.160, 90.870], ["M9", 102.160, 98.370], ["M9", 102.160, 105.870], ["M9", 102.160, 135.870], ["M9", 102.160, 143.370], ["M9", 124.660, 23.370], ["M9", 124.660, 30.870], ["M9", 124.660, 38.370], ["M9", 124.660, 68.370], ["M9", 124.660, 75.870], ["M9", 124.660, 83.370], ["M9", 124.660, 113.370], ["M9", 124.660, 120.870], ["M9", 124.660, 128.370], ["M9", 147.160, 8.370], ["M9", 147.160, 15.870], ["M9", 147.160, 45.870], ["M9", 147.160, 53.370], ["M9", 147.160, 60.870], ["M9", 147.160, 90.870], ["M9", 147.160, 98.370], ["M9", 147.160, 105.870], ["M9", 147.160, 135.870], ["M9", 147.160, 143.370], ["M9", 169.660, 23.370], ["M9", 169.660, 30.870], ["M9", 169.660, 38.370], ["M9", 169.660, 68.370], ["M9", 169.660, 75.870], ["M9", 169.660, 83.370], ["M9", 169.660, 113.370], ["M9", 169.660, 120.870], ["M9", 169.660, 128.370], ["M9", 192.160, 8.370], ["M9", 192.160, 15.870], ["M9", 192.160, 45.870], ["M9", 192.160, 53.370], ["M9", 192.160, 60.870], ["M9", 192.160, 90.870], ["M9", 192.160, 98.370], ["M9", 192.160, 105.870], ["M9", 192.160, 135.870], ["M9", 192.160, 143.370], ["M9", 214.660, 23.370], ["M9", 214.660, 30.870], ["M9", 214.660, 38.370], ["M9", 214.660, 68.370], ["M9", 214.660, 75.870], ["M9", 214.660, 83.370], ["M9", 214.660, 113.370], ["M9", 214.660, 120.870], ["M9", 214.660, 128.370], ["M9", 237.160, 8.370], ["M9", 237.160, 15.870], ["M9", 237.160, 45.870], ["M9", 237.160, 53.370], ["M9", 237.160, 60.870], ["M9", 237.160, 90.870], ["M9", 237.160, 98.370], ["M9", 237.160, 105.870], ["M9", 237.160, 135.870], ["M9", 237.160, 143.370]]
 sources.VSS = [["M9", 16.160, 23.370], ["M9", 16.160, 30.870], ["M9", 16.160, 38.370], ["M9", 16.160, 68.370], ["M9", 16.160, 75.870], ["M9", 16.160, 83.370], ["M9", 16.160, 113.370], ["M9", 16.160, 120.870], ["M9", 16.160, 128.370], ["M9", 38.660, 8.370], ["M9", 38.660, 15.870], ["M9", 38.660, 45.870], ["M9", 38.660, 53.370], ["M9", 38.660, 60.870], ["M9", 38.660, 90.870], ["M9", 38.660, 98.370], ["M9", 38.660, 105.870], ["M9", 38.660, 135.870], ["M9", 38.660, 143.370], ["M9", 61.160, 23.370], ["M9", 61.160, 30.870], ["M9", 61.160, 38.370], ["M9", 61.160, 68.370], ["M9", 61.160, 75.870], ["M9", 61.160, 83.370], ["M9", 61.160, 113.370], ["M9", 61.160, 120.870], ["M9", 61.160, 128.370], ["M9", 83.660, 8.370], ["M9", 83.660, 15.870], ["M9", 83.660, 45.870], ["M9", 83.660, 53.370], ["M9", 83.660, 60.870], ["M9", 83.660, 90.870], ["M9", 83.660, 98.370], ["M9", 83.660, 105.870], ["M9", 83.660, 135.870], ["M9", 83.660, 143.370], ["M9", 106.160, 23.370], ["M9", 106.160, 30.870], ["M9", 106.160, 38.370], ["M9", 106.160, 68.370], ["M9", 106.160, 75.870], ["M9", 106.160, 83.370], ["M9", 106.160, 113.370], ["M9", 106.160, 120.870], ["M9", 106.160, 128.370], ["M9", 128.660, 8.370], ["M9", 128.660, 15.870], ["M9", 128.660, 45.870], ["M9", 128.660, 53.370], ["M9", 128.660, 60.870], ["M9", 128.660, 90.870], ["M9", 128.660, 98.370], ["M9", 128.660, 105.870], ["M9", 128.660, 135.870], ["M9", 128.660, 143.370], ["M9", 151.160, 23.370], ["M9", 151.160, 30.870], ["M9", 151.160, 38.370], ["M9", 151.160, 68.370], ["M9", 151.160, 75.870], ["M9", 151.160, 83.370], ["M9", 151.160, 113.370], ["M9", 151.160, 120.870], ["M9", 151.160, 128.370], ["M9", 173.660, 8.370], ["M9", 173.660, 15.870], ["M9", 173.660, 45.870], ["M9", 173.660, 53.370], ["M9", 173.660, 60.870], ["M9", 173.660, 90.870], ["M9", 173.660, 98.370], ["M9", 173.660, 105.870], ["M9", 173.660, 135.870], ["M9", 173.660, 143.370], ["M9", 196.160, 23.370], ["M9", 196.160, 30.870], ["M9", 196.160, 38.370], ["M9", 196.160, 68.370], ["M9", 196.160, 75.870], ["M9", 196.160, 83.370], ["M9", 196.160, 113.370], ["M9", 196.160, 120.870], ["M9", 196.160, 128.370], ["M9", 218.660, 8.370], ["M9", 218.660, 15.870], ["M9", 218.660, 45.870], ["M9", 218.660, 53.370], ["M9", 218.660, 60.870], ["M9", 218.660, 90.870], ["M9", 218.660, 98.370], ["M9", 218.660, 105.870], ["M9", 218.660, 135.870], ["M9", 218.660, 143.370]]
-sources.VDDPLL = [["M9", 113.820, 38.660], ["M9", 113.820, 46.160], ["M9", 113.820, 53.660], ["M9", 120.820, 38.660], ["M9", 120.820, 46.160], ["M9", 120.820, 53.660]]
+sources.VDDPLL = [["M9", 113.820, 6.516], ["M9", 113.820, 12.596], ["M9", 113.820, 18.676], ["M9", 120.820, 18.676], ["M9", 120.820, 24.756], ["M9", 120.820, 30.836]]
 # End of bump feed points
 macro_mw.fakeregfile_128x64 = 1.2
 macro_mw.fakeram7_256x32 = 1.2

@@ -3,8 +3,8 @@
 # Bumps
 # The flip-chip bumps stand on a 45 um pitch in a checkerboard of VDD and
 # VSS, each on one strap of the M9 pairs, which repeat every 22.5 um.
-# VDDPLL has two bumps of its own on its two M9 straps, just north of the
-# PLL's keep-out. pdngen draws those straps over the core's whole height.
+# VDDPLL has two bumps of its own over the PLL, one on each of its two M9
+# straps. pdngen draws those straps over the core's whole height.
 
 add_global_connection -net VDDPLL -inst_pattern .* -pin_pattern {^VDDPLL$} -power
 set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDDPLL
