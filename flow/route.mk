@@ -142,7 +142,7 @@ $(foreach level,$(LEVELS),$(eval $(call route_rules,$(level))))
 
 # Shift-mode hold stage of the top
 $(BUILD)/hiiumaa/stamps/shift_hold.sha: STAMP_INPUTS = $(call VIEWS,hiiumaa) flow/scripts/shift_hold.tcl \
-  flow/scripts/stage_report.tcl $(SHIFT_SDC_hiiumaa)
+  flow/scripts/stage_report.tcl flow/scripts/clock_drive.tcl flow/scripts/clock_feed.tcl $(SHIFT_SDC_hiiumaa)
 $(BUILD)/hiiumaa/stamps/shift_hold.sha: STAMP_SETTINGS = SHIFT_HOLD_MARGIN=$(SHIFT_HOLD_MARGIN)
 $(BUILD)/hiiumaa/6_2_shift.odb: $(BUILD)/hiiumaa/6_cts.odb $(BUILD)/hiiumaa/stamps/shift_hold.sha
 	$(call route_stage,hiiumaa,shift_hold)

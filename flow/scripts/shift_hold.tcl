@@ -1,4 +1,5 @@
-# Shift-mode hold stage: hold repair with the shift SDC, after the clock tree
+# Shift-mode hold stage: long clock wires, then hold repair with the shift
+# SDC, after the clock tree
 #
 # In shift, scan_clk reaches the core clock's registers through the core
 # clock mux and the register clock's through the register clock mux, whose
@@ -21,6 +22,26 @@ set ::clock_tree_built 1
 set ::env(SDC_FILE) $::env(SHIFT_SDC_FILE)
 source $::env(PROJECT_DIR)/flow/scripts/constraints.tcl
 estimate_parasitics -placement
+
+# Long clock wires (see clock_feed.tcl), then any clock buffer left too weak
+# for its loads. clock_drive.tcl only lends its procedures here, so its own
+# steps are switched off.
+# The register clock's port and the PLL's output carry a clock only in the
+# functional mode, so they get one while the wires are fed: in route-4 the
+# register clock's wire from its port to the clock mux was 136 um long.
+set ::env(CLOCK_DRIVE) 0
+set ::env(CLOCK_LEAVES) 0
+set pll_output [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == pll800"] -filter "name == clk_out"]
+create_clock -name feed_register_clock -period 10000 [get_ports reg_clk]
+create_clock -name feed_pll_clock -period 10000 $pll_output
+set_propagated_clock [get_clocks {feed_register_clock feed_pll_clock}]
+estimate_parasitics -placement
+source $::env(PROJECT_DIR)/flow/scripts/clock_drive.tcl
+source $::env(PROJECT_DIR)/flow/scripts/clock_feed.tcl
+clock_drive_upsize
+delete_clock [get_clocks {feed_register_clock feed_pll_clock}]
+estimate_parasitics -placement
+
 source $::env(PROJECT_DIR)/flow/scripts/partition_nets.tcl
 report_stage 6_2_shift_before_repair
 
