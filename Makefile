@@ -183,10 +183,10 @@ ci:
 # Both levels to GDS and the partition's routed views, then the sign-off
 # command at the partition and at the top, which needs the partition's run,
 # our own target checks, the scan shift simulation and floorplan check of
-# both levels, the four-state check, the cell counts by class, and the
-# hand-off views with their read-back check. Every step runs, and the target
-# fails if any did. SIGNOFF_FLAGS passes --release or --record to the
-# sign-off runs.
+# both levels, the four-state check, the formal proofs, the cell counts by
+# class, and the hand-off views with their read-back check. Every step runs,
+# and the target fails if any did. SIGNOFF_FLAGS passes --release or
+# --record to the sign-off runs.
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
@@ -197,7 +197,7 @@ signoff:
 	signoff run signoff/hiiumaa.toml $(SIGNOFF_FLAGS) -j 6 --out $(BUILD)/signoff/hiiumaa || status=1; \
 	$(MAKE) check-targets || status=1; \
 	$(MAKE) -k check-scan-spray_core check-scan-hiiumaa check-floorplan-spray_core check-floorplan-hiiumaa \
-	  fourstate cell-classes || status=1; \
+	  fourstate formal cell-classes || status=1; \
 	$(MAKE) handoff && $(MAKE) check-views || status=1; \
 	exit $$status
 
@@ -213,6 +213,9 @@ fourstate:
 
 fourstate-negative:
 	bash tests/fourstate/run.sh --seed 5 --expect-fail-without-epoch
+
+# Formal proofs of the context store's queues
+-include tests/formal/formal.mk
 
 # Protocol models (outside continuous integration)
 -include model/protocol/Makefile.inc

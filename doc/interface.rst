@@ -355,10 +355,16 @@ command accepted at edge 0 gives its first descriptor on ``chk_`` after edge
 chunk's decision is made at the edge before its descriptor is first valid
 if the queue was empty, and earlier otherwise. The decision uses the link
 loads as written by ``ll_`` words accepted at least 3 edges before the
-decision edge and the slot costs described below. The bound of 10 cycles from
-command to first descriptor holds without bank conflicts, with
-``chk_ready`` high and while at least 128 IDs are free. With only a few IDs
-free the free list needs a cycle for each 32-ID word that it reads.
+decision edge, and no later word, and the slot costs described below. The
+bound of 10 cycles from command to first descriptor holds without bank
+conflicts, with ``chk_ready`` high and while at least 128 IDs are free. With
+only a few IDs free the free list needs a cycle for each 32-ID word that it
+reads.
+
+While ``chk_ready`` is low, chunks are still decided until the output queue
+is full. At most 32 decided descriptors wait, so the decision for a
+descriptor falls no earlier than the edge at which the descriptor 32 places
+before it was taken.
 
 Slot costs and feedback
 -----------------------
@@ -407,16 +413,25 @@ the acknowledgment's bank access came first and the rule above holds. The
 bench may accept either outcome for a decision within 6 cycles of an
 acknowledgment to the same bank.
 
+Conflicts, aging steps and the acknowledgments queued ahead of it delay an
+acknowledgment's bank read by at most 16 edges. An acknowledgment accepted at
+edge A therefore reads its bank no later than edge A + 17, and every decision
+from edge A + 22 on sees it.
+
 Messages and the completion tracker
 -----------------------------------
 
 A command is given a free message ID. The free list searches upward from
-the last ID given and wraps, one 32-ID word at a time, and keeps a few IDs
-found ahead of the commands. An ID freed behind the search, or freed in the
-word that the search is reading, waits for the next lap, so the order is
-round-robin but not exact. After a core reset the IDs 0, 1, 2 and so on are
-given in order while all are free, and an ID is never given while its
-message is outstanding. The ID and its current generation go into every
+the last ID given and wraps, one 32-ID word at a time, and hands out the free
+IDs of the word that it has read in increasing order. Up to four IDs already
+taken wait in the free list and two more in the chunker, and up to 31 more
+wait in the word being read, so at most 37 IDs are found ahead of the
+commands. The word that holds a command's ID is therefore read no earlier
+than the acceptance of the command 38 places before it. An ID freed behind
+the search, or freed after the search read its word, waits for the next lap,
+so the order is round-robin but not exact. After a core reset the IDs 0, 1, 2
+and so on are given in order while all are free, and an ID is never given
+while its message is outstanding. The ID and its current generation go into every
 descriptor of the message. An ID is in use from the moment the chunker takes
 it from the free list, up to two IDs ahead of the commands that will carry
 them. An ID with all its chunks acknowledged is

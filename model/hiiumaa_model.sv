@@ -64,12 +64,11 @@ package hiiumaa_model_pkg;
   localparam real CONFIG_MARGIN_NS = 10.0;
   localparam int COUNT_LATENCY_EDGES = 32;
 
-  // IDs taken from the free list ahead of the commands that use them
-  localparam int ID_PREFETCH_LIMIT = 16;
+  // IDs taken from the free list ahead of the commands that use them: four waiting in the free list, two in the
+  // chunker and the 31 left in a word that the search has read
+  localparam int ID_PREFETCH_LIMIT = 37;
 
-  // Under bank conflicts the specification leaves the outcome open only within 6 cycles of an
-  // acknowledgment, and says nothing of a queue behind it. The model allows an acknowledgment up to this many
-  // edges between acceptance and its bank read, and no more.
+  // Edges from an acknowledgment's acceptance to its bank read, at most, as the specification bounds them
   localparam int FEEDBACK_LAG_LIMIT = 16;
 
   // Updates and aging steps whose order is open leave several possible cost rows for a group; more than

@@ -370,6 +370,7 @@ module hiiumaa_tb;
   logic [31:0] east_ll_data = '0;
   bit chk_taken = 0;
   bit ack_taken = 0;
+  int last_ack_edge = 0;
 
   // The model takes the events of the last edge first, so both interfaces have sampled it.
   always @(posedge core_clk_east) begin
@@ -389,6 +390,7 @@ module hiiumaa_tb;
     if (ack_taken) begin
       post(east_events, EVENT_ACK, edge_count, 128'(east_ack_data), 1'b0);
       acks_taken++;
+      last_ack_edge = edge_count;
     end
     if (east_sample_valid && east_ll_valid)
       post(east_events, EVENT_LOAD, edge_count, 128'(east_ll_data), 1'b0);
@@ -1408,9 +1410,14 @@ module hiiumaa_tb;
     return group;
   endfunction
 
+  // decided descriptors that may wait behind chk_ready
+  localparam int DECIDED_LIMIT = 32;
+
   task automatic run_backpressure();
     int accepted;
     int group;
+    int first;
+    int decided;
 
     power_up_begin();
     register_write(ADDRESS_AGE_INTERVAL, 65535);
@@ -1450,6 +1457,32 @@ module hiiumaa_tb;
       chk_hold = 1'b0;
       quiesce();
     end
+
+    // Decided descriptors waiting: slot 0 wins until a load word, sent while two 64-chunk messages stall,
+    // hands every later decision to slot 1. The chunks that still carry slot 0 were decided before it.
+    group = fresh_group(random.below(BANKS));
+    for (int slot = 0; slot < SLOTS; slot++)
+      send_load(link_of(group, slot, model.seed_register), slot == 0 ? 0 : slot == 1 ? 10 : 255);
+    wait_edges(10);
+    chk_hold = 1'b1;
+    first = taken_descriptors.size();
+    send_command(make_command(group, 63));
+    send_command(make_command(group, 63));
+    wait_edges(300);
+    send_load(link_of(group, 0, model.seed_register), 20);
+    wait_edges(10);
+    chk_hold = 1'b0;
+    wait_descriptors(first + 2 * MAX_CHUNKS);
+    decided = 0;
+    while (decided < 2 * MAX_CHUNKS && taken_descriptors[first + decided].slot == 0)
+      decided++;
+    for (int i = first + decided; i < first + 2 * MAX_CHUNKS; i++)
+      if (taken_descriptors[i].slot != 1)
+        fail($sformatf("chunk %0d after a stall took slot %0d after the load change had reached chunk %0d",
+                       i - first, taken_descriptors[i].slot, decided));
+    if (decided > DECIDED_LIMIT)
+      fail($sformatf("%0d descriptors were decided while chk_ready was low, more than %0d", decided, DECIDED_LIMIT));
+    quiesce();
 
     // long back-pressure on completions with acknowledgments running
     rtt_per_thousand = '{600, 250, 100, 50};
@@ -1993,11 +2026,106 @@ module hiiumaa_tb;
     fabric_on = 1'b1;
   endtask
 
+  // Records the messages that now hold IDs, from the descriptors taken since first.
+  function automatic void note_held(ref descriptor_t held_by_id[int], input int first);
+    for (int i = first; i < taken_descriptors.size(); i++)
+      if (taken_descriptors[i].index == 0)
+        held_by_id[taken_descriptors[i].id] = taken_descriptors[i];
+  endfunction
+
+  // The free list finds at most ID_PREFETCH_LIMIT IDs ahead of the commands. With every ID held, IDs in the
+  // words after the last one given are freed in search order, two a word, except one placed after the
+  // first ID_PREFETCH_LIMIT + 2 in a word of its own. That one is freed last, after the free list has found
+  // all it keeps ahead, and must still be given in its place.
+  task automatic check_id_lookahead(ref descriptor_t held_by_id[int]);
+    int start_word;
+    int late;
+    int first;
+    int order[$];
+
+    late = ID_PREFETCH_LIMIT + 2;
+    start_word = model.last_given / 32 + 1;
+    for (int j = 0; j < late; j++)
+      order.push_back(((start_word + j / 2) % 32) * 32 + (j % 2) * 16 + random.below(16));
+    for (int j = 0; j < 4; j++)
+      order.push_back(((start_word + (late + 1) / 2 + j) % 32) * 32 + random.below(32));
+    for (int j = 0; j < order.size(); j++)
+      if (j != late) begin
+        inject(make_ack(held_by_id[order[j]], 1'b0, 0));
+        wait_completions();
+        wait_edges(4);
+      end
+    inject(make_ack(held_by_id[order[late]], 1'b0, 0));
+    wait_completions();
+    wait_edges(30);
+    first = taken_descriptors.size();
+    for (int j = 0; j < order.size(); j++)
+      send_command(phased_command(1'b1));
+    wait_descriptors(first + order.size());
+    for (int j = 0; j < order.size(); j++)
+      if (taken_descriptors[first + j].id != order[j])
+        fail($sformatf("message %0d after the IDs were freed got id %0d, expected %0d: id %0d, freed last, was passed over, so more than %0d IDs were found ahead",
+                       j, taken_descriptors[first + j].id, order[j], order[late], ID_PREFETCH_LIMIT));
+    note_held(held_by_id, first);
+  endtask
+
+  // context banks, selected by the low ID bits
+  localparam int CONTEXT_BANKS = 4;
+
+  // Context writes and retirement reads on one context bank in the same cycles fill its posted-write
+  // queue. Every ID outside the bank stays held. Sixteen IDs of the bank are freed and taken by a stream of
+  // one-chunk commands, while the completions of ten more messages of the bank, held back by cpl_ready,
+  // drain from a few cycles before to a few cycles after the stream starts. The IDs left free are then
+  // taken again.
+  task automatic fill_context_queue(ref descriptor_t held_by_id[int]);
+    int bank;
+    int first;
+    descriptor_t freed[$];
+    descriptor_t retiring[$];
+    descriptor_t refill[$];
+
+    for (int variant = 0; variant < 8; variant++) begin
+      bank = variant % CONTEXT_BANKS;
+      freed.delete();
+      retiring.delete();
+      foreach (held_by_id[id])
+        if (id % CONTEXT_BANKS == bank) begin
+          if (freed.size() < 16)
+            freed.push_back(held_by_id[id]);
+          else if (retiring.size() < 10)
+            retiring.push_back(held_by_id[id]);
+        end
+      acknowledge_all(freed);
+      wait_completions();
+      cpl_hold = 1'b1;
+      acknowledge_all(retiring);
+      wait_acks_sent();
+      wait_edges(8);
+      first = taken_descriptors.size();
+      if (variant < 4) begin
+        cpl_hold = 1'b0;
+        wait_edges(variant);
+      end
+      for (int i = 0; i < 16; i++)
+        send_command(phased_command(1'b1));
+      if (variant >= 4) begin
+        wait_edges(variant - 4);
+        cpl_hold = 1'b0;
+      end
+      wait_descriptors(first + 16);
+      wait_completions();
+      hold_ids(0, refill);
+      note_held(held_by_id, first);
+    end
+  endtask
+
   task automatic run_freelist();
     int start_descriptors;
     int start_commands;
     int stalled_for;
     int last_count;
+    descriptor_t held[$];
+    descriptor_t held_by_id[int];
 
     power_up_begin();
     power_up_end();
@@ -2042,6 +2170,19 @@ module hiiumaa_tb;
                      MESSAGES + 1, MESSAGES + 3));
     ack_hold = 1'b0;
     ack_in_order = 1'b0;
+    quiesce();
+
+    // every ID held again, by messages that the bench acknowledges itself
+    fabric_on = 1'b0;
+    hold_ids(0, held);
+    foreach (held[i])
+      held_by_id[held[i].id] = held[i];
+    check_id_lookahead(held_by_id);
+    fill_context_queue(held_by_id);
+    foreach (held_by_id[id])
+      inject(make_ack(held_by_id[id], 1'b0, 0));
+    wait_completions();
+    fabric_on = 1'b1;
     quiesce();
 
     // 64-chunk messages, acknowledged in any order
@@ -2089,6 +2230,195 @@ module hiiumaa_tb;
       wait_edges(1);
   endtask
 
+  // a group of the bank whose slots use six different links and whose costs are all zero
+  function automatic int fresh_group(int bank);
+    int group;
+    do
+      group = pick_group(bank);
+    while (model.may_be_nonzero(group));
+    return group;
+  endfunction
+
+  // the minimal slot that the pointer picks when slots 0 and 1 tie below the rest
+  function automatic int tie_winner(int pointer);
+    for (int step = 0; step < SLOTS; step++)
+      if ((pointer + step) % SLOTS < MINIMAL_SLOTS)
+        return (pointer + step) % SLOTS;
+    return 0;
+  endfunction
+
+  task automatic wait_descriptors(int count);
+    int waited;
+    waited = 0;
+    while (taken_descriptors.size() < count) begin
+      wait_edges(1);
+      waited++;
+      if (waited > 5000)
+        fail($sformatf("bench: %0d descriptors expected, %0d taken", count, taken_descriptors.size()));
+    end
+  endtask
+
+  // Bank arbitration, predicted from reset. A one-chunk command and an acknowledgment that raises the
+  // tie-breaking slot of the same group, accepted on consecutive edges, ask for the bank in one cycle. A
+  // feedback win shows as a decision one edge later that sees the raised cost. The feedback wins the first
+  // conflict on each bank, and the sides then take turns.
+  task automatic check_arbitration();
+    int group;
+    int raised;
+    int first;
+    int accept_edge;
+    int latency;
+    int chosen;
+    int costs[MINIMAL_SLOTS];
+    bit feedback_turn;
+    descriptor_t sent[$];
+
+    // the bench learns the epoch from a descriptor
+    fabric_on = 1'b0;
+    send_alone(random.below(GROUPS), 0, sent);
+    wait_edges(12);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      group = fresh_group(bank);
+      costs = '{0, 0};
+      feedback_turn = 1'b1;
+      for (int conflict = 1; conflict <= 3; conflict++) begin
+        for (int slot = 0; slot < SLOTS; slot++)
+          send_load(link_of(group, slot, model.seed_register), slot < MINIMAL_SLOTS ? 100 - costs[slot] : 255);
+        wait_edges(8);
+        raised = tie_winner(model.descriptor_count % SLOTS);
+        first = taken_descriptors.size();
+        send_command(make_command(group, 0));
+        inject(cost_ack(group, raised, 1'b0, 1), 1);
+        wait_descriptors(first + 1);
+        accept_edge = model.accept_edges[model.command_count - 1];
+        if (last_ack_edge != accept_edge + 1)
+          fail($sformatf("bench: the acknowledgment for group %0d was accepted at edge %0d, not one edge after its command at %0d",
+                         group, last_ack_edge, accept_edge));
+        latency = seen_edges[seen_edges.size() - 1] - accept_edge;
+        chosen = taken_descriptors[first].slot;
+        if (feedback_turn && (latency != FIRST_CHUNK_EDGES + 1 || chosen != 1 - raised))
+          fail($sformatf("conflict %0d on bank %0d since reset belongs to the feedback, but the decision for group %0d came %0d edges after its command with slot %0d (expected %0d edges, slot %0d)",
+                         conflict, bank, group, latency, chosen, FIRST_CHUNK_EDGES + 1, 1 - raised));
+        if (!feedback_turn && (latency != FIRST_CHUNK_EDGES || chosen != raised))
+          fail($sformatf("conflict %0d on bank %0d since reset belongs to the selector, but the decision for group %0d came %0d edges after its command with slot %0d (expected %0d edges, slot %0d)",
+                         conflict, bank, group, latency, chosen, FIRST_CHUNK_EDGES, raised));
+        costs[raised]++;
+        feedback_turn = !feedback_turn;
+        sent.push_back(taken_descriptors[first]);
+        wait_edges(12);
+      end
+    end
+    acknowledge_all(sent);
+    wait_completions();
+    fabric_on = 1'b1;
+  endtask
+
+  // A link-load word accepted 3 edges before a decision is used by it, and one accepted 2 edges before is
+  // not. Slot 0 of the group wins by one until the word raises its load, and its link lies in each of the
+  // eight load groups in turn.
+  task automatic check_load_timing();
+    int group;
+    int first;
+    int accept_edge;
+    int expected;
+    descriptor_t sent[$];
+
+    fabric_on = 1'b0;
+    for (int load_group = 0; load_group < LINKS / 8; load_group++)
+      for (int lead = LOAD_TO_DECISION - 1; lead <= LOAD_TO_DECISION; lead++) begin
+        do
+          group = random.below(GROUPS / LINKS) * LINKS + load_group * 8 + random.below(8);
+        while (!distinct_links(group, model.seed_register) || model.may_be_nonzero(group));
+        for (int slot = 0; slot < SLOTS; slot++)
+          send_load(link_of(group, slot, model.seed_register), slot == 0 ? 40 : slot == 1 ? 41 : 255);
+        wait_edges(8);
+        first = taken_descriptors.size();
+        send_command(make_command(group, 0));
+        wait_edges(FIRST_CHUNK_EDGES - 1 - lead);
+        send_load(link_of(group, 0, model.seed_register), 42);
+        wait_descriptors(first + 1);
+        accept_edge = model.accept_edges[model.command_count - 1];
+        if (seen_edges[seen_edges.size() - 1] - accept_edge != FIRST_CHUNK_EDGES)
+          fail($sformatf("bench: the decision for group %0d was not made %0d edges after its command", group,
+                         FIRST_CHUNK_EDGES - 1));
+        expected = lead >= LOAD_TO_DECISION ? 1 : 0;
+        if (taken_descriptors[first].slot != expected)
+          fail($sformatf("group %0d took slot %0d with a load word for link %0d accepted %0d edges before its decision; expected slot %0d",
+                         group, taken_descriptors[first].slot, link_of(group, 0, model.seed_register), lead, expected));
+        sent.push_back(taken_descriptors[first]);
+        wait_edges(8);
+      end
+    acknowledge_all(sent);
+    wait_completions();
+    fabric_on = 1'b1;
+  endtask
+
+  // An acknowledgment reads its bank no later than FEEDBACK_LAG_LIMIT + 1 edges after its acceptance.
+  // Selections and a burst of acknowledgments on one bank keep the feedback queue full, and the last
+  // acknowledgment raises slot 0 of a group in which slot 0 wins by one. Every decision for that group whose
+  // command was accepted FEEDBACK_LAG_LIMIT or more edges after it must see the raise.
+  task automatic check_feedback_lag();
+    int bank;
+    int group;
+    int others[3];
+    int base;
+    int count;
+    int first;
+    int ack_edge;
+    int accept_edge;
+    int probes[$];
+    descriptor_t probe;
+    descriptor_t sent[$];
+
+    bank = random.below(BANKS);
+    group = fresh_group(bank);
+    foreach (others[n])
+      do
+        others[n] = fresh_group(bank);
+      while (others[n] == group);
+    for (int slot = 0; slot < SLOTS; slot++)
+      send_load(link_of(group, slot, model.seed_register), slot == 0 ? 0 : slot == 1 ? 1 : 255);
+    wait_edges(8);
+    fabric_on = 1'b0;
+    first = taken_descriptors.size();
+    base = model.command_count;
+    count = 0;
+    for (int i = 0; i < 20; i++)
+      inject(cost_ack(others[i % 3], i % SLOTS, 1'b0, 0));
+    inject(cost_ack(group, 0, 1'b0, 2));
+    ack_edge = -1;
+    for (int i = 0; ack_edge < 0 || edge_count < ack_edge + 3 * FEEDBACK_LAG_LIMIT; i++) begin
+      if (command_queue.size() < 4) begin
+        if (ack_edge >= 0 && count % 3 == 0) begin
+          probes.push_back(base + count);
+          send_command(make_command(group, 0));
+        end else
+          send_command(make_command(others[count % 3], 0));
+        count++;
+      end
+      wait_edges(1);
+      if (ack_edge < 0 && injected_acks.size() == 0 && !ack_valid)
+        ack_edge = last_ack_edge;
+      if (i > 2000)
+        fail("bench: the acknowledgment burst was not taken");
+    end
+    wait_descriptors(first + count);
+    foreach (probes[i]) begin
+      accept_edge = model.accept_edges[probes[i]];
+      probe = taken_descriptors[first + probes[i] - base];
+      if (probe.group != group)
+        fail($sformatf("bench: descriptor of group %0d where the probe of group %0d was expected", probe.group, group));
+      if (accept_edge >= ack_edge + FEEDBACK_LAG_LIMIT && probe.slot != 1)
+        fail($sformatf("group %0d took slot %0d for a command accepted at edge %0d, %0d edges after the acknowledgment that raised slot 0; its bank read came more than %0d edges after acceptance",
+                       group, probe.slot, accept_edge, accept_edge - ack_edge, FEEDBACK_LAG_LIMIT + 1));
+    end
+    for (int i = first; i < first + count; i++)
+      sent.push_back(taken_descriptors[i]);
+    acknowledge_all(sent);
+    wait_completions();
+    fabric_on = 1'b1;
+  endtask
+
   task automatic run_conflicts();
     int offset;
     int group;
@@ -2106,6 +2436,12 @@ module hiiumaa_tb;
     register_write(ADDRESS_AGE_INTERVAL, 65535);
     power_up_end();
     wait_edges(300);
+
+    // no conflict has happened since reset
+    check_arbitration();
+    check_load_timing();
+    check_feedback_lag();
+    quiesce();
 
     // command to first chunk, pipeline empty
     for (int i = 0; i < 12; i++) begin
