@@ -1,11 +1,10 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it,
-and a second set of cases was raised later against the plan and the
-requirements. Each row gives the failing case, its severity, the fix now in
-the specification or the reason for none, and the bench run or flow run that
-shows the fix. Bench runs are named by their plusargs.
+These are the faults found in the plan before design work, and a second set
+of cases found later against the plan and the requirements. Each row gives
+the failing case, its severity, the fix now in the specification or the
+reason for none, and the bench run or flow run that shows the fix. Bench runs are named by their plusargs.
 
 First review
 ------------

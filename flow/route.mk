@@ -40,10 +40,13 @@ PORT_BALANCE_hiiumaa := 1
 # scan hops through two muxes. The partition has one clock and met hold in
 # shift without. CTS_ODB is the database that global routing starts from.
 # At a 20 ps margin, 7,435 endpoints (nearly every scan hop) took part in
-# the repair of the route-3 tree; at 5 ps, 433, mended by 304 buffers.
+# the repair of the route-3 tree; at 5 ps, 433, mended by 304 buffers. At
+# 8 ps the first clean build missed shift hold at FF by 2.6 ps after
+# routing (flat timing); on its tree 8, 12 and 15 ps took 932, 2,442 and
+# 4,269 buffers.
 CTS_ODB_spray_core := 6_cts.odb
 CTS_ODB_hiiumaa := 6_2_shift.odb
-SHIFT_HOLD_MARGIN := 8
+SHIFT_HOLD_MARGIN := 12
 
 # Hold margin of the repair at global route, in ps. At the top, route-2 kept
 # 24 memory inputs 17 ps short at the fast corner after a 10 ps margin. A

@@ -6,13 +6,23 @@
 # clock's drive buffer at its port reached the clock mux 136 um away (61.5 ps
 # at the typical corner, limit 60), and leaf splits left upstream nets whose
 # new buffers lay up to 150 um apart (89 ps). On every clock net whose loads
-# see more than clock_leaf_slew at the slow corner, the loads are gathered
-# into clusters at most clock_leaf_reach across. Where a cluster lies further
-# than clock_leaf_reach from the driver, every cluster of the net gets the
+# see more than clock_feed_slew at the slow corner, the loads are gathered
+# into clusters at most clock_feed_reach across. Where a cluster lies further
+# than clock_feed_reach from the driver, every cluster of the net gets the
 # same number of BUFx12 repeaters, spread evenly on its way from the driver,
 # so that every load keeps the same number of stages.
 
-set clock_leaf_reach 50.0
+# Routed clock wires came out slower than their placement estimates: in the
+# first top build with this step, leaf buffers 45 um from their driver, on a
+# net estimated under 55 ps, saw 80 ps at the typical corner once routed.
+# Repeaters on every net over 40 ps, in 35 um clusters, gave 50 of them and a
+# shift-mode hold repair that ran out of buffers, since each fed net moves
+# against its siblings. So repeaters go only on nets over clock_feed_slew,
+# and buffers are upsized from the lower clock_upsize_slew, which moves no
+# branch by a stage.
+set clock_feed_slew 55.0
+set clock_feed_reach 50.0
+set clock_upsize_slew 45.0
 set clock_feed_index 0
 
 # Recursive halving along the longer side at the median pin, until a group
@@ -54,16 +64,16 @@ foreach net [clock_nets] {
   foreach pin [load_pins_of $loads] {
     set worst [expr { max($worst, [get_property $pin slew_max]) }]
   }
-  if { $worst <= $clock_leaf_slew } {
+  if { $worst <= $clock_feed_slew } {
     continue
   }
   lassign $driver - driver_x driver_y
   set clusters {}
   set stages 0
-  foreach group [clock_clusters $loads $clock_leaf_reach] {
+  foreach group [clock_clusters $loads $clock_feed_reach] {
     lassign [clock_cluster_centre $group] x y
     set distance [expr { abs($x - $driver_x) + abs($y - $driver_y) }]
-    set stages [expr { max($stages, int($distance / $clock_leaf_reach)) }]
+    set stages [expr { max($stages, int($distance / $clock_feed_reach)) }]
     lappend clusters [list $group $x $y]
   }
   if { $stages == 0 } {
