@@ -106,10 +106,12 @@ Second review
    * - R2-1: the neighbours had no clock of known phase to ``core_clk``, so
        the port budgets could not hold in silicon
      - serious
-     - ``core_clk_north`` and ``core_clk_east`` outputs taken at the port
-       registers' depth, constrained as generated clocks
-     - bench samples every port on these clocks; phase measured after the
-       clock tree
+     - ``core_clk_north`` and ``core_clk_east`` outputs fed from the tree
+       at the port registers' mean arrival, constrained as generated clocks;
+       ``core_clk_east`` leaves between the link-load and chunk pins
+     - bench samples every port on these clocks; ``make forwarded-clock`` in
+       run route-5: -1.2 and -36.3 ps at SS, -14.4 and -29.9 ps at FF
+       (north, east), within 62.5 ps
    * - R2-2: one-bit generation and epoch repeat, so an old acknowledgment
        could complete a new message
      - serious

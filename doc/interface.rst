@@ -86,11 +86,30 @@ command, chunk, acknowledgment, link-load and completion interfaces is
 sampled and driven by ``core_clk`` registers next to the pins. The
 neighbours take their clock from ``core_clk_north`` (commands and
 completions) and ``core_clk_east`` (chunks, acknowledgments and link load).
-Each is taken from the tree at the depth of the port registers, so its edge
-leaves the pin at the mean clock arrival of the port registers plus the
-output buffer's delay. The implementation notes give the measured offset at
-each corner. The register port works on ``reg_clk`` alone, and ``ref_clk``
+Each is fed from the core clock's tree so that its edge leaves the pin close
+to the mean clock arrival of the port registers that it serves. The table
+gives the measured offset, the edge at the pin less that mean, from run
+route-5. A neighbour counts its budgets from the forwarded edge and allows
+for the offset. The register port works on ``reg_clk`` alone, and ``ref_clk``
 drives only the PLL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port registers
+     - Offset at SS (ps)
+     - Offset at FF (ps)
+   * - ``core_clk_north``
+     - 245 (commands and completions)
+     - -1.2
+     - -14.4
+   * - ``core_clk_east``
+     - 228 (chunks, acknowledgments and link load)
+     - -36.3
+     - -29.9
+
+Every offset must lie within 5% of the period (62.5 ps) of the mean.
 
 All clocks are asynchronous to each other.
 

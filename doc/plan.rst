@@ -386,6 +386,7 @@ not shorten them, and touch no other net. ``VSS`` reaches the PLL's ground
 pins through the core's M9 straps, so the ground is joined in metal.
 
 The static drop limit of 2.5% per rail is shared out: 0.5% inside the
-partition and 2.0% at the top, ``VDDPLL`` included. The drop is computed
-with each SRAM at its Liberty power plus 1.2 mW of margin, and the PLL at
-4 mW.
+partition and 2.0% at the top, ``VDDPLL`` included. The budget assumes
+1.2 mW for each SRAM. The SRAMs' Liberty views give more (up to 4.4 mW for a
+bitmap bank at full load), and the drop is computed at that figure, with the
+PLL at 4 mW.

@@ -140,5 +140,5 @@ sources.VDD = [["M9", 12.160, 8.370], ["M9", 12.160, 15.870], ["M9", 12.160, 45.
 sources.VSS = [["M9", 16.160, 23.370], ["M9", 16.160, 30.870], ["M9", 16.160, 38.370], ["M9", 16.160, 68.370], ["M9", 16.160, 75.870], ["M9", 16.160, 83.370], ["M9", 16.160, 113.370], ["M9", 16.160, 120.870], ["M9", 16.160, 128.370], ["M9", 38.660, 8.370], ["M9", 38.660, 15.870], ["M9", 38.660, 45.870], ["M9", 38.660, 53.370], ["M9", 38.660, 60.870], ["M9", 38.660, 90.870], ["M9", 38.660, 98.370], ["M9", 38.660, 105.870], ["M9", 38.660, 135.870], ["M9", 38.660, 143.370], ["M9", 61.160, 23.370], ["M9", 61.160, 30.870], ["M9", 61.160, 38.370], ["M9", 61.160, 68.370], ["M9", 61.160, 75.870], ["M9", 61.160, 83.370], ["M9", 61.160, 113.370], ["M9", 61.160, 120.870], ["M9", 61.160, 128.370], ["M9", 83.660, 8.370], ["M9", 83.660, 15.870], ["M9", 83.660, 45.870], ["M9", 83.660, 53.370], ["M9", 83.660, 60.870], ["M9", 83.660, 90.870], ["M9", 83.660, 98.370], ["M9", 83.660, 105.870], ["M9", 83.660, 135.870], ["M9", 83.660, 143.370], ["M9", 106.160, 23.370], ["M9", 106.160, 30.870], ["M9", 106.160, 38.370], ["M9", 106.160, 68.370], ["M9", 106.160, 75.870], ["M9", 106.160, 83.370], ["M9", 106.160, 113.370], ["M9", 106.160, 120.870], ["M9", 106.160, 128.370], ["M9", 128.660, 8.370], ["M9", 128.660, 15.870], ["M9", 128.660, 45.870], ["M9", 128.660, 53.370], ["M9", 128.660, 60.870], ["M9", 128.660, 90.870], ["M9", 128.660, 98.370], ["M9", 128.660, 105.870], ["M9", 128.660, 135.870], ["M9", 128.660, 143.370], ["M9", 151.160, 23.370], ["M9", 151.160, 30.870], ["M9", 151.160, 38.370], ["M9", 151.160, 68.370], ["M9", 151.160, 75.870], ["M9", 151.160, 83.370], ["M9", 151.160, 113.370], ["M9", 151.160, 120.870], ["M9", 151.160, 128.370], ["M9", 173.660, 8.370], ["M9", 173.660, 15.870], ["M9", 173.660, 45.870], ["M9", 173.660, 53.370], ["M9", 173.660, 60.870], ["M9", 173.660, 90.870], ["M9", 173.660, 98.370], ["M9", 173.660, 105.870], ["M9", 173.660, 135.870], ["M9", 173.660, 143.370], ["M9", 196.160, 23.370], ["M9", 196.160, 30.870], ["M9", 196.160, 38.370], ["M9", 196.160, 68.370], ["M9", 196.160, 75.870], ["M9", 196.160, 83.370], ["M9", 196.160, 113.370], ["M9", 196.160, 120.870], ["M9", 196.160, 128.370], ["M9", 218.660, 8.370], ["M9", 218.660, 15.870], ["M9", 218.660, 45.870], ["M9", 218.660, 53.370], ["M9", 218.660, 60.870], ["M9", 218.660, 90.870], ["M9", 218.660, 98.370], ["M9", 218.660, 105.870], ["M9", 218.660, 135.870], ["M9", 218.660, 143.370]]
 sources.VDDPLL = [["M9", 113.820, 6.516], ["M9", 113.820, 12.596], ["M9", 113.820, 18.676], ["M9", 120.820, 18.676], ["M9", 120.820, 24.756], ["M9", 120.820, 30.836]]
 # End of bump feed points
-macro_mw.fakeregfile_128x64 = 1.2
-macro_mw.fakeram7_256x32 = 1.2
+# The memories draw their own Liberty power (up to 4.4 mW a bank at full load), at or above the 1.2 mW that the drop
+# budget assumes for each. power.macro_mw would add to that figure, not replace it, so none is given.

@@ -133,4 +133,5 @@ workload = "test=workload,period_ns=10"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
 # The grid is fed at the partition's own supply pins on M7, where the top's straps land, so no sources are given.
-macro_mw.fakeregfile_128x64 = 1.2
+# The memories draw their own Liberty power (up to 4.4 mW a bank at full load), at or above the 1.2 mW that the drop
+# budget assumes for each. power.macro_mw would add to that figure, not replace it, so none is given.

@@ -43,7 +43,11 @@ proc areas { block } {
 
 # Targets by level
 # Pin sides are listed by port prefix. Utilization at the top is counted
-# flat: the partition's own cells and banks replace its outline.
+# flat: the partition's own cells and banks replace its outline. The top's
+# outline was fixed at RTL freeze for 52% on the routed layout, which
+# flat-utilization checks; placed, before the clock tree and the hold
+# buffers (5.9 points in route-5), it must lie below that and within the
+# band of the flat check.
 if { $level == "hiiumaa" } {
   set pin_sides {
     cmd_ north cpl_ north core_clk_north north
@@ -51,7 +55,7 @@ if { $level == "hiiumaa" } {
     reg_ west core_rst_n west reg_rst_n west scan_en west scan_in west scan_out west
     ref_clk south scan_clk south scan_mode south
   }
-  set utilization_target 52.0
+  set utilization_range {44.0 52.0}
 } else {
   set pin_sides {
     cmd_ north
@@ -59,9 +63,8 @@ if { $level == "hiiumaa" } {
     trk_ west id_ west ctx_ west cfg_ west st_ west rst_ west scan_ west
     clk south
   }
-  set utilization_target 58.0
+  set utilization_range {56.0 60.0}
 }
-set utilization_tolerance 2.0
 set memories {fakeregfile_128x64 fakeram7_256x32}
 
 # Outline
@@ -87,9 +90,10 @@ if { $level == "hiiumaa" } {
   set macro_area [expr { $macro_area + $partition_macros }]
 }
 set utilization [expr { 100.0 * ($cell_area + $macro_area) / $core_area }]
-result utilization [expr { abs($utilization - $utilization_target) <= $utilization_tolerance }] \
-  [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), target %.0f%%" \
-    $utilization $cell_area $macro_area $core_area $utilization_target]
+lassign $utilization_range utilization_min utilization_max
+result utilization [expr { $utilization >= $utilization_min && $utilization <= $utilization_max }] \
+  [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), range %.0f to %.0f%%" \
+    $utilization $cell_area $macro_area $core_area $utilization_min $utilization_max]
 
 # Pin sides
 set misplaced {}
