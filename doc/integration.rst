@@ -6,10 +6,11 @@ Hiiumaa-ASE reaches the chip as one hard block, ``hiiumaa``, of 242.784 x
 SRAMs and its own PLL, and it runs at 800 MHz from that PLL. Signals are
 routed on M1 to M7, and the block's supply grid on M8 and M9 takes the
 flip-chip bumps directly. What is seen at the ports and registers is given in
-the interface specification. Every figure here comes from run route-4 unless
-the text says otherwise. The flow has changed since that run in the feed of
-the forwarded clocks, the east clock pin and the power grid, and the figures
-that these changes move are marked as pending the final run.
+the interface specification. Every figure here comes from run route-5, built
+at 2eb6571, unless the text says otherwise. Its sign-off was repeated at
+8d17d2a, which changes only the memories' power in the sign-off
+configuration, and the figures that this moves are marked as pending that
+run.
 
 Outline
 -------
@@ -134,8 +135,8 @@ Each transport and command pin stands opposite the partition's pin of the
 same name. ``ref_clk`` stands directly below the PLL's reference pin. The
 floorplan places ``core_clk_east`` on the east edge between ``ll_data[0]``
 and ``chk_valid``, 0.144 um from each, so that no pin of the interfaces that
-it times lies more than 40 um from it. Route-4 still had it at the south-east
-corner (y 1.068 um), and every other position in the table is that run's.
+it times lies more than 40 um from it. The positions in the table are those
+of route-5's LEF.
 
 Power
 -----
@@ -169,25 +170,23 @@ of every M9 pair, on the ``VDD`` strap and the ``VSS`` strap in turn, so the
 bumps form a checkerboard on a 22.5 um grid and each net repeats every 45 um.
 ``VDDPLL`` takes two bumps of its own over the PLL, one on each of its
 straps, the first centred at y 12.60 um and the second at y 24.76 um, where
-the straps cross the PLL's M8 supply bars. The database and the hand-off views carry
-the straps and not the bumps. The sign-off configuration derives the bump
-sites from the grid, so the package bump map must place the bumps there.
+the straps cross the PLL's M8 supply bars. The database and the hand-off
+views carry the straps and not the bumps. The sign-off configuration
+derives the bump sites from the grid, so the package bump map must place the
+bumps there.
 ``VSS`` reaches the PLL's ground pins through the core's M9 straps over it,
 so the PLL's ground is the core's.
 
 Below the M9 straps the grid has M8 straps every 10.8 um and M5 to M7
 straps that carry ``VDD`` and ``VSS`` alone. Each memory has M5 straps of its
-own, 0.216 um wide every 2.16 um, across its M4 supply pins. Route-4 was built
-before both changes. Its M5 to M7 straps were shared with ``VDDPLL`` across
-the core, and the core's M5 straps (5.4 um pitch) crossed a memory's 8.36 um
-width only once per net.
+own, 0.216 um wide every 2.16 um, across its M4 supply pins.
 
-On the sign-off workload the block draws 98.4 mW at TT in route-4, of which
-the partition draws 29.6 mW. The twenty memories take 82.7 mW of it, which
-includes the 1.2 mW that the sign-off configuration adds to each memory's
-Liberty power as margin.
+On the sign-off workload, route-5's first sign-off run reports 98.4 mW at
+TT, of which the partition draws 29.5 mW. That run counted each memory at
+its Liberty power plus 1.2 mW, which the sign-off configuration added as
+margin.
 
-.. list-table:: Sign-off power at TT, route-4
+.. list-table:: Sign-off power at TT, route-5, first run
    :header-rows: 1
 
    * - Part
@@ -199,13 +198,18 @@ Liberty power as margin.
    * - PLL
      - 4.0
    * - standard cells, both levels
-     - 11.76
+     - 11.77
    * - total
      - 98.4
 
-The breakdown and the idle measurement are given in the power document
-(Hiiumaa-ASE power, sections Results and Sign-off's figure). Idle
-standard-cell power is 14.4% of full load (``make idle-power``, route-4).
+The requirement assumes 1.2 mW for each SRAM, and the Liberty views give
+1.6 to 4.4 mW a bank on this workload, so the configuration at 8d17d2a adds
+nothing and its re-run will read 24.0 mW less. The new total is pending the
+sign-off run at 8d17d2a. Our own check gives 74.39 mW for the standard
+cells, memories and PLL on the same window. The breakdown and the idle
+measurement are given in the power document (Hiiumaa-ASE power, sections
+Results and Sign-off's figure). Idle standard-cell power is 14.2% of full
+load (``make idle-power``, route-5).
 
 Static drop
 ~~~~~~~~~~~
@@ -213,40 +217,40 @@ Static drop
 The specification allows a static drop of 2.5% per rail, the PLL's net
 included. Drops of the two levels add, so the budget is shared out inside the
 block and nothing of it is left for the package. The partition's share is
-0.5%, and its own sign-off, which feeds it at its M7 pins, read 0.23%
-(``VDD``) and 0.24% (``VSS``) in route-4. The top's share is 2.0% on every
-net.
+0.5%, and its own sign-off, which feeds it at its M7 pins, read 0.235%
+(``VDD``) and 0.244% (``VSS``) in route-5's first run. The top's share is
+2.0% on every net.
 
-Sign-off now feeds the top at its bump sites, at three points 7.5 um apart
-along the strap under each bump pad of about 16 um. The sign-off run of
-route-4 fed every net over the whole length of its M9 straps, which leaves
-out the run along each strap from its bump, so its figures are too low.
-Route-4's layout read with the bump feed points gives these figures:
+Sign-off feeds the top at its bump sites, at three points 7.5 um apart
+along the strap under each bump pad of about 16 um (105 points on ``VDD``,
+95 on ``VSS``). The ``VDDPLL`` points lie where its straps cross the PLL's
+M8 supply bars, six in all.
 
 .. list-table:: Static drop at the top, full-load window
    :header-rows: 1
 
    * - Net
-     - Route-4, fed over whole straps
-     - Route-4, fed at the bumps
-     - Final run
+     - Route-5, first run
+     - Route-5, sign-off at 8d17d2a
    * - ``VDD``
-     - 1.49% (10.4 mV)
-     - 2.12% (14.9 mV), at a bitmap bank
-     - pending
+     - 1.70% (11.9 mV), at bitmap bank 0
+     - pending the sign-off run at 8d17d2a
    * - ``VSS``
-     - 1.66% (11.6 mV)
-     - 2.38% (16.6 mV), at a bitmap bank
-     - pending
+     - 2.12% (14.8 mV), at bitmap bank 0
+     - pending the sign-off run at 8d17d2a
    * - ``VDDPLL``
-     - 0.015% (0.108 mV)
-     - 22.05% (154 mV), at the PLL
-     - pending
+     - 0.025% (0.17 mV), at the PLL
+     - pending the sign-off run at 8d17d2a
 
-With the bumps as sources, route-4 misses the 2.0% share on ``VDD`` and
-``VSS`` at the bitmap banks, whose supply pins the core's M5 straps crossed
-too sparsely. The memories' own M5 straps are meant to close that gap. The
-``VDDPLL`` figure is not understood (see Known limits).
+The first run counted each memory at its Liberty power plus 1.2 mW, and
+``VSS`` missed the top's share by 0.12%. The run at 8d17d2a counts the
+memories at their Liberty power alone, so its figures will be lower.
+
+Route-4, fed from bumps north of the PLL's keep-out, read 22% on
+``VDDPLL``, and the new grid read 44% with those feed points. The drop
+solver had no node between each strap's last via and its end, where those
+points lay. With the bumps over the PLL's supply bars, a trial read 0.19%,
+and route-5 reads the 0.025% above.
 
 PLL
 ---
@@ -284,14 +288,14 @@ design in these places:
      - the PLL's LEF
 
 The PLL layout check (``tests/views/check_pll_layout.tcl``) measures the
-PLL's surroundings in the final top database. On route-4 it gives:
+PLL's surroundings in the final top database. On route-5 it gives:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Limit
-     - Route-4
+     - Route-5
    * - centre, from the die's centre line
      - 0.12 um (half the 0.24 um placement step)
      - 0.072 um west, on the core's south edge
@@ -306,17 +310,16 @@ PLL's surroundings in the final top database. On route-4 it gives:
      - 6.132 um
    * - signal shapes over the PLL
      - M6 and M7 only
-     - one M6 wire (the partition's ``scan_in[7]``), and M5 stubs onto
-       the PLL's own ten pins
+     - none, besides M5 stubs onto the PLL's own ten pins
    * - ``VDDPLL`` pins and loads
      - two M9 pins, the PLL alone
      - two M9 straps, the PLL alone
    * - ``VDD`` or ``VSS`` shapes touching ``VDDPLL``
      - none
-     - none of 114,190
+     - none of 119,363
    * - ``VDDPLL`` shapes beyond its straps and the PLL
      - none
-     - 1,410 wires and vias on M5 to M8 (missed, see Known limits)
+     - none
 
 The divider is written only while the PLL is in reset. In the register
 block, a write to ``PLL_DIV`` is taken only while ``PLL_CONTROL[0]`` is set,
@@ -329,14 +332,14 @@ register port and at the clock: a bring-up with a multiplier of 10 gives a
 core period of a tenth of the reference within 2 ps, a write of 12 outside
 reset is ignored (read back and period), and a core reset returns 8 and
 ignores writes. It passes on the RTL and on the synthesized and final
-netlists in the route-4 sign-off. No check watches the PLL's ``div`` pins
-against its ``rst`` directly, and the model samples ``div`` only as ``rst``
-falls, so a divider change while the PLL runs would not be seen in the
-model's clock. That the divider has settled before the reset falls rests on
-the design alone. At least one register access (several ``reg_clk`` cycles)
-separates the last ``PLL_DIV`` write from the ``PLL_CONTROL`` write that
-releases the reset, and the SDC bounds the ``div`` and ``rst`` wires to one
-core period.
+netlists in the route-5 sign-off, at both levels. No check watches the PLL's
+``div`` pins against its ``rst`` directly, and the model samples ``div``
+only as ``rst`` falls, so a divider change while the PLL runs would not be
+seen in the model's clock. That the divider has settled before the reset
+falls rests on the design alone. At least one register access (several
+``reg_clk`` cycles) separates the last ``PLL_DIV`` write from the
+``PLL_CONTROL`` write that releases the reset, and the SDC bounds the
+``div`` and ``rst`` wires to one core period.
 
 Clocks
 ------
@@ -375,74 +378,73 @@ Clocks
      - both
      - clocks for the host queues and the transport pipeline
 
-All clocks are asynchronous to each other. In route-4 the clock latency of
-the top's registers is 534 to 703 ps at SS and 347 to 423 ps at FF, and their
-mean ``core_clk`` arrival is 623.0, 476.2 and 392.9 ps at SS, TT and FF.
+All clocks are asynchronous to each other. In route-5 the mean ``core_clk``
+arrival at the top's registers is 642.7, 491.7 and 405.9 ps at SS, TT and FF.
 
 Forwarded clocks
 ~~~~~~~~~~~~~~~~
 
 Each forwarded clock leaves through a clock buffer and a port buffer that
-stand at its pin. Its offset is the rising edge at the pin less the mean
-``core_clk`` arrival at the top's registers, both taken midway between early
-and late arrival. The port budgets count from that mean, so a neighbour must
-allow for the offset (see Interface budgets). ``make handoff`` prints the
-offset of every corner in the log of that corner's Liberty session.
+stand at its pin. The clock buffer is fed through BUFx12 repeaters, one
+every 50 um, from the tree net whose arrival brings the port to the mean
+register arrival at SS. The way to ``core_clk_east`` runs around the
+partition's north-west corner and down the east channel, because the
+partition blocks every layer across it. The feed is matched at SS only, so
+the TT and FF offsets are measured, not matched.
 
-In route-4 the clock buffers hung on a delay chain of the top's tree, 144 um
-from the ports, so both copies left their pins long after the mean. The flow
-now takes each clock buffer off the tree and feeds it through BUFx12
-repeaters, one every 50 um, from the tree net whose arrival brings the port
-to the mean at SS. The way to ``core_clk_east`` runs around the partition's north-west
-corner and down the east channel, because the partition blocks every layer
-across it. A trial of that step on the route-4 placement gave -5.1 ps
-(north) and +5.4 ps (east) at SS. The feed is matched at SS only, so the TT
-and FF offsets of the final run are measured, not matched.
+An offset is the rising edge at the pin less a mean ``core_clk`` arrival,
+both taken midway between early and late arrival. Two means are used.
+``make handoff`` takes the mean over the top's registers, which is the
+reference of the port budgets, and prints the offset of every corner in the
+log of that corner's Liberty session, with 10 fF on each port.
+``make forwarded-clock`` takes the mean over the port registers of the
+clock's own interfaces, the partition's included, at SS and FF, and
+requires the offset within 62.5 ps (5% of the period). The interface
+specification quotes the second.
 
-.. list-table:: Forwarded clock offsets (final run pending)
+.. list-table:: Forwarded clock offsets, route-5
    :header-rows: 1
 
    * - Clock
      - Corner
-     - Route-4, edge at the pin (ps)
-     - Route-4, offset (ps)
-     - Final run, offset (ps)
+     - Edge at the pin (ps)
+     - Offset from the top's registers (ps)
+     - Offset from the port registers (ps)
    * - ``core_clk_north``
      - SS
-     - 1,026.5
-     - +403.5
-     - pending
+     - 618.3
+     - -24.3
+     - -1.2
    * - ``core_clk_north``
      - TT
-     - 763.3
-     - +287.1
-     - pending
+     - 470.6
+     - -21.1
+     - not checked
    * - ``core_clk_north``
      - FF
-     - 610.3
-     - +217.3
-     - pending
+     - 384.8
+     - -21.1
+     - -14.4
    * - ``core_clk_east``
      - SS
-     - 1,051.8
-     - +428.8
-     - pending
+     - 593.0
+     - -49.7
+     - -36.3
    * - ``core_clk_east``
      - TT
-     - 787.1
-     - +310.9
-     - pending
+     - 457.5
+     - -34.2
+     - not checked
    * - ``core_clk_east``
      - FF
-     - 632.8
-     - +239.8
-     - pending
+     - 379.8
+     - -26.1
+     - -29.9
 
-The route-4 figures come from ``make handoff`` on the route-4 build, with
-10 fF on each port. ``make forwarded-clock`` checks the same edges at SS and
-FF against a different reference, the mean arrival at the port registers of
-the clock's own interfaces (the partition's included), and requires them
-within 62.5 ps (5% of the period).
+``core_clk_north`` serves 245 port registers (46 at the top, 199 in the
+partition) and ``core_clk_east`` 228, all in the partition. In route-4 the
+clock buffers hung on a delay chain of the top's tree, 144 um from the
+ports, and both copies left their pins over 400 ps after the mean at SS.
 
 With ``scan_mode`` high, both clock muxes pass ``scan_clk``, so every
 register and both forwarded clocks run on it, and the PLL is held in reset.
@@ -488,9 +490,9 @@ The block has eight chains, shifted at 100 MHz on ``scan_clk`` with
 segment ``i`` first from ``scan_in[i]``, continues through the top's flops
 and leaves on ``scan_out[i]``. In test mode every input and output has 2.0 ns
 outside the block against ``scan_clk``. The shift simulation passes at both
-levels in route-4 (``make check-scan-LEVEL``).
+levels in route-5 (``make check-scan-LEVEL``).
 
-.. list-table:: Chain lengths, route-4
+.. list-table:: Chain lengths, route-5
    :header-rows: 1
 
    * - Chain
@@ -620,12 +622,14 @@ these:
      - data may change at the reference edge, d before the forwarded edge,
        so the neighbour's hold must allow for d
 
-Route-4's offsets show why the offset matters. At SS, ``cmd_valid``
-(B = 600 ps, d = +403.5 ps) left the neighbour 196.5 ps from its clock edge
-to the pin, and ``cmd_ready`` could change 403.5 ps before the neighbour's
-capturing edge, so the neighbour would have needed over 400 ps of hold delay
-on it. An offset near zero, as the flow now aims for at SS, leaves the
-budgets as they stand.
+In route-5 every offset from the top's registers is negative, so the
+forwarded edge comes first. At SS, ``chk_valid`` (B = 500 ps,
+d = -49.7 ps) leaves the neighbour 450.3 ps for its wire and setup, and an
+input of the east interfaces must not change within 49.7 ps of the
+forwarded edge (26.1 ps at FF), which the neighbour's clock-to-output and
+wire must cover. For the north interfaces the figure is 24.3 ps. In
+route-4, with d = +403.5 ps at SS, ``cmd_ready`` could change 403.5 ps
+before the neighbour's capturing edge.
 
 Timing views
 ------------
@@ -635,7 +639,7 @@ database and its SPEF, one session a corner, with the functional SDC read
 without its ``set_driving_cell`` line. ``write_timing_model`` attaches arcs
 only to clocks that are defined on ports. ``core_clk`` is created on the
 PLL's ``clk_out`` pin inside the block, so the ports that it times carry
-capacitance only. The hand-off of route-4 gives the ports these models:
+capacitance only. The hand-off of route-5 gives the ports these models:
 
 .. list-table::
    :header-rows: 1
@@ -648,7 +652,7 @@ capacitance only. The hand-off of route-4 gives the ports these models:
      - the budgets and forwarded clock offsets above
    * - ``core_clk_north``, ``core_clk_east``
      - ``rising_edge`` and ``falling_edge`` groups related to the pin itself
-       (at SS and 1.44 fF, 974.4 and 999.6 ps, the latency from the PLL),
+       (at SS and 1.44 fF, 559.8 and 533.7 ps, the latency from the PLL),
        which OpenSTA drops on reading (STA-1212)
      - the forwarded clock offsets above
    * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata[15:0]``
@@ -658,7 +662,7 @@ capacitance only. The hand-off of route-4 gives the ports these models:
      - clock-to-output against ``reg_clk``
      - the Liberty or the budgets
    * - ``reg_clk``
-     - insertion of 354.4, 270.2 and 221.1 ps (max, at SS, TT and FF)
+     - insertion of 422.8, 317.1 and 256.0 ps (max, at SS, TT and FF)
      - balancing of the chip's ``reg_clk`` tree
    * - ``core_rst_n``, ``reg_rst_n``
      - one setup arc each against ``reg_clk``
@@ -688,9 +692,8 @@ and the top's abstract blocks every layer that it occupies over the whole
 outline. The M9 obstruction therefore covers the M9 supply pins too, which
 can be reached only from above, by the bumps. Inside the block, the
 partition's abstract blocks M1 to M7, and only the top's M8 and M9 supply
-straps pass over it. The PLL blocks M1 to M5. Signals cross it on M6 and M7
-only, which in route-4 is one M6 wire besides the core grid's M6 and M7
-straps.
+straps pass over it. The PLL blocks M1 to M5. Signals may cross it on M6
+and M7 only, and in route-5 none does.
 
 Hand-off views
 --------------
@@ -757,19 +760,21 @@ Read-back check
 ``make check-views`` reads every view of the folder back with OpenROAD and
 KLayout. Its negative run (``make check-views-negative``) removes the pin
 ``ll_valid`` from the top's LEF and must fail on it. On the hand-off of
-route-4 the check passed, and the negative run failed as required, at the
-LEF, at the interface and at the Liberty of all three corners.
+route-5 the check passed in ``make signoff`` at 2eb6571 (manifest, GDS and
+six sessions without a fault). The negative run was not repeated on it. On
+route-4's hand-off it failed as required, at the LEF, at the interface and
+at the Liberty of all three corners.
 
 .. list-table::
    :header-rows: 1
 
    * - Part
      - What is checked
-     - Route-4
+     - Route-5
    * - manifest
      - every view listed once, with the expected level, view, corner and
        mode, one run and commit for all, and a matching checksum
-     - 20 views of run route-4
+     - 18 views of run 2eb6571
    * - GDS
      - one top cell named for the level and as large as its LEF, and at the
        top the partition's cell as large as the partition's LEF
@@ -777,7 +782,7 @@ LEF, at the interface and at the Liberty of all three corners.
    * - netlist
      - links in each mode against the kit, the memories, the PLL and the
        partition's hand-off views at SS, every logic cell with a Liberty cell
-     - 429,907 instances at the top, 144,389 in the partition
+     - 430,740 instances at the top, 144,560 in the partition
    * - SPEF
      - every net with a load annotated
      - passed at both levels
@@ -803,50 +808,29 @@ LEF, at the interface and at the Liberty of all three corners.
 Known limits
 ------------
 
-- Route-4 shares the core grid's M5, M6 and M7 straps with ``VDDPLL``, which
-  runs through the whole core as 31 M5, 55 M6 and 23 M7 straps with 1,299
-  vias and two M8 bars (PLL layout check). It touches no other net. The
-  grid now names ``VDD`` and ``VSS`` on those straps, which leaves
-  ``VDDPLL`` with its two M9 straps, but no build has been routed with it.
-- Fed at its bumps, route-4 drops 2.12% on ``VDD`` and 2.38% on ``VSS`` at
-  the bitmap banks, over the top's 2.0% share. The memories' own M5 straps
-  are not yet in a routed build.
-- Fed at its bumps, route-4 reads 22.05% on ``VDDPLL``. In that solution
-  the PLL's current runs from the feed points north to the far end of the
-  straps and back, although each strap is one continuous shape in the
-  database. The cause is not traced.
+- The first sign-off run of route-5 fails at the top on signal slew and on
+  drop. Slew reaches 353.2 ps at SS (limit 320 ps) on 17 clock-gate test
+  enables of the message state, all on one scan-enable net of 76 loads, and
+  a threshold swap of its driver does not mend it, so the net must be
+  split. ``VSS`` drops 2.12% at bitmap bank 0 (share 2.0%), with 1.2 mW
+  added to every memory, and the drop without it is pending the sign-off
+  run at 8d17d2a. The partition passes all 26 checks.
+- Two leaf-split buffer inputs of route-5's top clock tree exceed the 60 ps
+  clock slew target at TT, at 71.0 and 70.5 ps. Register clock pins reach
+  42.9 ps at the top, and the partition's tree stays within 53.3 ps.
+- Hold margins are small in route-5: +1.8 ps in the partition (FF), +2.2 ps
+  at the top (shift, FF), and +0.5 ps at SS with both levels timed flat.
 - No hand-off view has been tried in a chip-level run. The SDC files need
   the sign-off tool's ``sdc.tcl`` or a reference of the chip flow's own, and
   no integration tool has been tried on the M9 supply pins under the M9
   obstruction.
-- The forwarded clock offsets and the drop figures of the final run are
-  pending. The new clock feed has run only as a trial on the route-4
-  placement.
-- A build of route-4's flow from a clean checkout missed signal slew at the
-  top by 1.8 ps (321.8 ps at SS, limit 320) on the select inputs of the two
-  clock muxes, driven from ``scan_mode``. The flow now repairs that net,
-  which took its estimated slew on the route-4 tree from 303.6 to 187.1 ps,
-  but no build has been routed with it.
-- Ten pins of route-4's top clock tree that are not register clock pins
-  exceed the 60 ps clock slew target at TT, up to 99.9 ps at the completion
-  gate's clock pin. Register clock pins reach 37.6 ps. The flow now puts
-  repeaters on long wires to split leaves and upsizes every clock buffer
-  whose loads see more than 60 ps at SS, which no routed build has tried.
-- Flat timing of route-4 misses hold in shift by 5.4 ps at FF (9 paths) and
-  4.2 ps at SS (2 paths), into the partition's configuration registers,
-  which route-4's shift SDC excluded at the partition's pins. In a capture
-  cycle both ends of those paths run on ``scan_clk``, so the shift SDC now
-  keeps their hold checks and the top's shift hold repair sees them. Hold in
-  shift at the top has 1.15 ps of margin at FF.
 - The final stage mends setup and hold by threshold swaps only, since a
   routed ECO stage rerouted every net in route-2.
-- The bench assumes bounds that the specification leaves open: at most 32
-  decided descriptors waiting, at most 16 edges from an acknowledgment to
-  its bank read, and at most 16 IDs found ahead by the free list.
-- Mutants survive that hold a clock gate open, the context queue's full
-  flag at the top, the partition's raw reset synchronizer and
-  acknowledgment port reset, an aging turn's arbitration term and the
-  inverted clock of one link-load group's gate (route-4 sign-off scores of
-  100% and 95% at the top, 90% and 85% in the partition).
-- The block holds 74,636 standard cells against the plan's 48,000, mostly
-  in the top's message state and free list.
+- Mutants survive that hold a clock gate open, invert the clock of one
+  link-load group's gate, leave the partition's raw reset synchronizer or
+  acknowledgment port unreset, and change the context queue's full flag at
+  the top (route-5 sign-off scores of 100% and 95% at the top, 90% and 90%
+  in the partition).
+- The block holds 74,028 standard cells in route-5 against the plan's
+  48,000: 28,187 in the partition and 45,841 at the top, where 7,924 are
+  hold buffers and 5,306 clock tree cells.

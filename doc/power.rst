@@ -46,9 +46,9 @@ end of each window as ``FIGURE idle_start_ns``, ``idle_end_ns``,
        generator starts and measures 985 chunks and 984 acknowledgments per
        1,000 cycles.
 
-In the idle window of route-4 the dump shows ``cmd_valid``, ``ack_valid``
-and ``reg_req`` low throughout, 1,602 link-load words, and the clocks of
-the top's memories stopped.
+In the idle window of route-5 the dump shows ``cmd_valid``, ``ack_valid``
+and ``reg_req`` low throughout and 1,601 link-load words (``ll_valid``
+sampled at the falling edges of ``core_clk_east``).
 
 Measurement
 -----------
@@ -93,8 +93,8 @@ and the figures below are copied from that file.
 Results
 -------
 
-Standard-cell power at TT in mW, from ``make idle-power`` on the route-4
-netlists and parasitics:
+Standard-cell power at TT in mW, from ``make idle-power`` on the route-5
+netlists and parasitics (build at 2eb6571):
 
 .. list-table::
    :header-rows: 1
@@ -105,56 +105,56 @@ netlists and parasitics:
      - Full load
    * - hiiumaa
      - clock tree ahead of the gates
-     - 0.508
-     - 0.508
+     - 0.504
+     - 0.504
    * - hiiumaa
      - gated clock tree
-     - 0.051
-     - 2.545
+     - 0.050
+     - 2.633
    * - hiiumaa
      - registers
      - 0.132
-     - 1.724
+     - 1.728
    * - hiiumaa
      - combinational
-     - 0.007
-     - 0.922
+     - 0.005
+     - 0.875
    * - hiiumaa
      - leakage
      - 0.148
      - 0.139
    * - hiiumaa
      - standard cells
-     - 0.846
-     - 5.837
+     - 0.839
+     - 5.879
    * - spray_core
      - clock tree ahead of the gates
-     - 0.332
-     - 0.332
+     - 0.322
+     - 0.322
    * - spray_core
      - gated clock tree
-     - 0.108
-     - 2.421
+     - 0.107
+     - 2.397
    * - spray_core
      - registers
-     - 0.219
+     - 0.221
      - 2.371
    * - spray_core
      - combinational
-     - 0.141
-     - 0.731
+     - 0.140
+     - 0.734
    * - spray_core
      - leakage
      - 0.038
      - 0.034
    * - spray_core
      - standard cells
-     - 0.838
-     - 5.889
+     - 0.827
+     - 5.857
    * - both
      - standard cells
-     - 1.683
-     - 11.726
+     - 1.666
+     - 11.736
 
 The macros in the same run, in mW:
 
@@ -171,17 +171,18 @@ The macros in the same run, in mW:
      - 44.615
    * - hiiumaa
      - PLL
-     - 4.003
-     - 4.003
+     - 4.004
+     - 4.004
    * - spray_core
      - eight cost banks
      - 2.650
      - 14.036
 
-Idle is 14.4% of full load (1.683 of 11.726 mW), within the specification's
-limit.
+Idle is 14.2% of full load (1.666 of 11.736 mW), within the specification's
+limit. With the memories and the PLL, the full-load window comes to
+74.39 mW.
 
-The tree ahead of the gates draws the same 0.840 mW in both windows, since
+The tree ahead of the gates draws the same 0.826 mW in both windows, since
 it switches at every edge. It is half of the idle figure, so the margin to
 the limit depends on keeping that trunk short. At idle the top's memories
 draw only their leakage. The cost banks are clocked for the aging sweep
@@ -190,22 +191,22 @@ alone, one step per bank every 64 cycles.
 Sign-off's figure
 -----------------
 
-The sign-off run reports 98.4 mW for ``hiiumaa`` on the full-load window
-(route-4). That figure holds more than the table above. Sign-off adds
-``power.macro_mw`` (1.2 mW, the drop budget's assumption) to the Liberty
-power of every memory, and it counts the partition with the 29.6 mW of its
-own run. Its total breaks down as follows, in mW, from its per-instance
-table (``power/instances.tsv``):
+The first sign-off run of route-5 (at 2eb6571) reports 98.43 mW for
+``hiiumaa`` on the full-load window. That figure holds more than the
+table above. Sign-off counts the partition with the 29.52 mW of its own
+run, and the configuration of that commit added ``power.macro_mw``
+(1.2 mW) to the Liberty power of every memory. Its total breaks down as
+follows, in mW, from its per-instance table (``power/instances.tsv``):
 
-.. list-table::
+.. list-table:: Sign-off power at TT, route-5, first run
    :header-rows: 1
 
    * - Part
      - hiiumaa
      - spray_core
    * - standard cells
-     - 5.843
-     - 5.914
+     - 5.885
+     - 5.884
    * - memories, Liberty power
      - 44.617
      - 14.037
@@ -213,16 +214,21 @@ table (``power/instances.tsv``):
      - 14.400
      - 9.600
    * - PLL
-     - 4.003
+     - 4.004
      -
    * - level total
-     - 68.863
-     - 29.551
+     - 68.905
+     - 29.520
 
-The sum of 68.863 and 29.551 mW is the reported 98.414 mW. The standard
-cells agree with our check within 0.1% at the top and 0.4% in the
-partition. The whole difference is in combinational power (0.006 and
-0.026 mW). Each sign-off level is run alone, with a configured load of
+The 1.2 mW is what the requirement assumes for each SRAM in the drop
+budget. ``power.macro_mw`` adds to the Liberty figure instead of replacing
+it, and the Liberty views already give 1.6 to 4.4 mW a bank on this window,
+so the configuration at 8d17d2a gives none. Its re-run will read 24.0 mW
+less, 9.6 mW of it in the partition. The new total is pending the sign-off
+run at 8d17d2a.
+
+The standard cells agree with our check within 0.1% at the top and 0.5% in
+the partition. Each sign-off level is run alone, with a configured load of
 10 fF on every output port and the partition seen from the top through its
 abstract, while our check sees the real nets across the boundary. We take
 that to be the cause, but have not traced it.

@@ -210,9 +210,14 @@ if { $level == "hiiumaa" } {
 
   set partition [instance_of $block spray_core]
   set box [$partition getBBox]
-  result partition_strip [expr { [$box xMax] == [$core xMax] && abs([$box yMin] - [$core yMin]) < 200 \
-      && abs([$box yMax] - [$core yMax]) < 200 }] \
-    [format "u_spray from %.3f to %.3f um, %.3f to %.3f um" [um [$box xMin]] [um [$box xMax]] [um [$box yMin]] [um [$box yMax]]]
+  # The strip stands on the core's south edge, with channels of rows for the
+  # port buffers east of it (4.32 um, less the 0.192 um grid) and north of it.
+  set east_channel [um [expr { [$core xMax] - [$box xMax] }]]
+  set north_channel [um [expr { [$core yMax] - [$box yMax] }]]
+  result partition_strip [expr { $east_channel >= 4.32 && $east_channel < 4.32 + 0.192 \
+      && abs([$box yMin] - [$core yMin]) < 200 && $north_channel >= 5.0 && $north_channel < 6.0 }] \
+    [format "u_spray from %.3f to %.3f um, %.3f to %.3f um, channels %.3f um east and %.3f um north" \
+      [um [$box xMin]] [um [$box xMax]] [um [$box yMin]] [um [$box yMax]] $east_channel $north_channel]
 }
 
 # Routing layers
@@ -238,7 +243,12 @@ foreach net [$block getNets] {
         }
       }
     }
-    if { "M8" ni $top_layers || "M9" ni $top_layers } {
+    # VDDPLL has M9 straps alone, which land on the PLL's M8 pins.
+    if { [$net getName] == "VDDPLL" } {
+      if { "M9" ni $top_layers } {
+        lappend layer_faults "VDDPLL has no M9 straps"
+      }
+    } elseif { "M8" ni $top_layers || "M9" ni $top_layers } {
       lappend layer_faults "[$net getName] has no M8 and M9 straps"
     }
   }
