@@ -182,3 +182,28 @@ $(BUILD)/hiiumaa/stamps/floorplan.sha $(BUILD)/hiiumaa/stamps/global_place.sha \
 
 .PHONY: route-all
 route-all: gds-spray_core views-spray_core gds-hiiumaa
+
+# Routed ECO
+# What routing left of setup, hold (both modes), slew and load is repaired
+# on extracted parasitics, and only the nets it touched are routed again
+# (flow/scripts/eco.tcl). Margins in ps. The stage stands beside the flow:
+# set ROUTED_ODB_<level> := 7_3_eco.odb to feed the final stage from it.
+ECO_SETUP_MARGIN := 0
+ECO_HOLD_MARGIN := 0
+
+define eco_rules
+$(BUILD)/$(1)/stamps/eco.sha: STAMP_INPUTS = $(call VIEWS,$(1)) flow/scripts/eco.tcl flow/scripts/eco_slew.tcl \
+  flow/scripts/constraints.tcl flow/scripts/partition_nets.tcl flow/scripts/stage_report.tcl \
+  flow/scripts/supply_pins.tcl $(SDC_$(1)) $(SHIFT_SDC_$(1))
+$(BUILD)/$(1)/stamps/eco.sha: STAMP_SETTINGS = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+
+$(BUILD)/$(1)/7_3_eco.odb: export ECO_SETUP_MARGIN := $(ECO_SETUP_MARGIN)
+$(BUILD)/$(1)/7_3_eco.odb: export ECO_HOLD_MARGIN := $(ECO_HOLD_MARGIN)
+$(BUILD)/$(1)/7_3_eco.odb: $(BUILD)/$(1)/7_route.odb $(BUILD)/$(1)/stamps/eco.sha
+	$$(call route_stage,$(1),eco)
+
+.PHONY: eco-$(1)
+eco-$(1): $(BUILD)/$(1)/7_3_eco.odb
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call eco_rules,$(level))))
