@@ -9,8 +9,7 @@ flip-chip bumps directly. What is seen at the ports and registers is given in
 the interface specification. Every figure here comes from run route-5, built
 at 2eb6571, unless the text says otherwise. Its sign-off was repeated at
 8d17d2a, which changes only the memories' power in the sign-off
-configuration, and the figures that this moves are marked as pending that
-run.
+configuration, and the figures that this moves come from that run.
 
 Outline
 -------
@@ -204,8 +203,8 @@ margin.
 
 The requirement assumes 1.2 mW for each SRAM, and the Liberty views give
 1.6 to 4.4 mW a bank on this workload, so the configuration at 8d17d2a adds
-nothing and its re-run will read 24.0 mW less. The new total is pending the
-sign-off run at 8d17d2a. Our own check gives 74.39 mW for the standard
+nothing. Its run reads 74.4 mW at the top, the partition's 19.9 mW
+included, 24.0 mW less than the first. Our own check gives 74.39 mW for the standard
 cells, memories and PLL on the same window. The breakdown and the idle
 measurement are given in the power document (Hiiumaa-ASE power, sections
 Results and Sign-off's figure). Idle standard-cell power is 14.2% of full
@@ -234,17 +233,18 @@ M8 supply bars, six in all.
      - Route-5, sign-off at 8d17d2a
    * - ``VDD``
      - 1.70% (11.9 mV), at bitmap bank 0
-     - pending the sign-off run at 8d17d2a
+     - 1.34% (9.4 mV)
    * - ``VSS``
      - 2.12% (14.8 mV), at bitmap bank 0
-     - pending the sign-off run at 8d17d2a
+     - 1.67% (11.7 mV)
    * - ``VDDPLL``
      - 0.025% (0.17 mV), at the PLL
-     - pending the sign-off run at 8d17d2a
+     - 0.02% (0.17 mV)
 
 The first run counted each memory at its Liberty power plus 1.2 mW, and
 ``VSS`` missed the top's share by 0.12%. The run at 8d17d2a counts the
-memories at their Liberty power alone, so its figures will be lower.
+memories at their Liberty power alone, and every net passes. The
+partition then reads 0.18% (``VDD``) and 0.22% (``VSS``).
 
 Route-4, fed from bumps north of the PLL's keep-out, read 22% on
 ``VDDPLL``, and the new grid read 44% with those feed points. The drop
@@ -808,13 +808,12 @@ at the Liberty of all three corners.
 Known limits
 ------------
 
-- The first sign-off run of route-5 fails at the top on signal slew and on
-  drop. Slew reaches 353.2 ps at SS (limit 320 ps) on 17 clock-gate test
-  enables of the message state, all on one scan-enable net of 76 loads, and
-  a threshold swap of its driver does not mend it, so the net must be
-  split. ``VSS`` drops 2.12% at bitmap bank 0 (share 2.0%), with 1.2 mW
-  added to every memory, and the drop without it is pending the sign-off
-  run at 8d17d2a. The partition passes all 26 checks.
+- The top fails sign-off on signal slew alone (route-5, sign-off at
+  8d17d2a): 353.2 ps at SS (limit 320 ps) on 17 clock-gate test enables of
+  the message state, all on one scan-enable net of 76 loads. A threshold
+  swap of its driver does not mend it, so the net must be split, and the
+  routed ECO stage's split has not yet routed clean. The partition passes
+  all 26 checks.
 - Two leaf-split buffer inputs of route-5's top clock tree exceed the 60 ps
   clock slew target at TT, at 71.0 and 70.5 ps. Register clock pins reach
   42.9 ps at the top, and the partition's tree stays within 53.3 ps.

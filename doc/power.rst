@@ -223,9 +223,9 @@ follows, in mW, from its per-instance table (``power/instances.tsv``):
 The 1.2 mW is what the requirement assumes for each SRAM in the drop
 budget. ``power.macro_mw`` adds to the Liberty figure instead of replacing
 it, and the Liberty views already give 1.6 to 4.4 mW a bank on this window,
-so the configuration at 8d17d2a gives none. Its re-run will read 24.0 mW
-less, 9.6 mW of it in the partition. The new total is pending the sign-off
-run at 8d17d2a.
+so the configuration at 8d17d2a gives none. Its run reads 74.4 mW at the
+top with the partition's 19.9 mW, 24.0 mW less than the first, 9.6 mW of it
+in the partition.
 
 The standard cells agree with our check within 0.1% at the top and 0.5% in
 the partition. Each sign-off level is run alone, with a configured load of

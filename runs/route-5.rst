@@ -65,15 +65,21 @@ Results
    * - Figure
      - spray_core
      - hiiumaa
-   * - Sign-off
+   * - Sign-off at 8d17d2a
      - PASS (26 checks)
-     - FAIL: electrical (signal slew), see below
+     - FAIL: electrical (signal slew); 27 checks pass
    * - Setup at SS
      - +18.8 ps
      - +53.4 ps
    * - Hold, worst corner and mode
      - +1.8 ps (FF)
      - +2.2 ps (shift, FF); +2.9 ps (functional, FF)
+   * - Static drop, VDD and VSS
+     - 0.18%, 0.22%
+     - 1.34%, 1.67% (bumps as sources); VDDPLL 0.02%
+   * - Power, workload at TT
+     - 19.9 mW
+     - 74.4 mW with the partition
    * - Cells, placed and routed
      - 23,052 and 28,187
      - 33,626 and 45,841
@@ -87,15 +93,18 @@ Results
      - 0, clean, clean
      - 0, clean, clean
 
-Own checks at 2eb6571: flat timing passes in both modes at SS and FF (worst
-hold +0.5 ps at SS, +1.2 ps in shift at FF); the forwarded clocks lie -1.2
-and -36.3 ps (SS), -14.4 and -29.9 ps (FF) from their port registers' mean
-(north, east; window 62.5 ps); idle power 14.2% (1.666 of 11.736 mW); flat
-utilization 52.4%; SLVT 8.2%; the PLL's surroundings, the scan shift
-simulation of both levels, the four-state check, the formal proofs and the
-hand-off views' read-back pass. Clock slew at TT passes in the partition
-and fails at the top on two leaf-split buffer inputs (71.0 and 70.5 ps,
-limit 60), down from ten pins and 99.9 ps in route-4.
+Own checks of ``make signoff`` at 2eb6571: flat timing passes in both modes
+at SS and FF (worst hold +0.5 ps at SS, +1.2 ps in shift at FF); the
+forwarded clocks lie -1.2 and -36.3 ps (SS), -14.4 and -29.9 ps (FF) from
+their port registers' mean (north, east; window 62.5 ps); idle power 14.2%
+(1.666 of 11.736 mW); flat utilization 52.4%; SLVT 8.2%; the PLL's
+surroundings, the scan shift simulation of both levels, the four-state
+check, the formal proofs and the hand-off views' read-back pass. The
+floorplan check of the top failed three items that still described the
+floorplan before the freeze outline; with the check brought up to date
+(d62ec1c) both levels pass. Clock slew at TT passes in the partition and
+fails at the top on two leaf-split buffer inputs (71.0 and 70.5 ps, limit
+60), down from ten pins and 99.9 ps in route-4.
 
 Signal slew
 -----------
@@ -109,16 +118,27 @@ The pins are clock-gate test enables of the message state, 76 of them on
 one net of the scan enable tree, driven by a BUFx24 that repair had placed,
 over 38 x 25 um. Global routing estimated the net under 272 ps. A threshold
 swap of the driver changes nothing (369.8, 367.4 and 368.5 ps at SS for R,
-SL and L on extracted wires), so the net must be split. The routed ECO
-stage (``eco.tcl`` with ``eco_slew.tcl``) split it in two behind BUFx16f
-cells and routed the three changed nets again; see ECO.
+SL and L on extracted wires), so the net must be split. On a copy of the
+routed top, the ECO stage (``eco.tcl`` with ``eco_slew.tcl``, margins 0)
+split it behind two BUFx16f cells and took the wires off three nets; the
+router left 22 markers (shorts and end-of-line spacing in the crowded
+message-state rows) after two runs, with the same markers back after a
+repeat on 208 nearby nets. The stage is therefore not in ``make signoff``,
+and the miss stands in ``signoff/pending``.
 
 Drop
 ----
 
 With the memories at their Liberty power plus the 1.2 mW that the sign-off
-configuration added to each, the top read 2.118% on VSS at bitmap bank 0
-(limit 2.0); VDD and VDDPLL passed. The requirement assumes 1.2 mW per SRAM
-for the drop, and ``power.macro_mw`` adds to the Liberty figure instead of
-replacing it, so the configuration now gives none and the memories draw
-their Liberty power (1.2 to 4.4 mW a bank).
+configuration added to each, the first top run read 2.118% on VSS at
+bitmap bank 0 (limit 2.0); VDD and VDDPLL passed. The requirement assumes
+1.2 mW per SRAM for the drop, and ``power.macro_mw`` adds to the Liberty
+figure instead of replacing it, so the configuration now gives none and the
+memories draw their Liberty power (1.6 to 4.4 mW a bank at full load). The
+repeated run reads 1.34% on VDD and 1.67% on VSS.
+
+Not run
+-------
+
+``signoff run --release`` was not run, since the top does not pass. The
+partition's ECO stage was not exercised on route-5.

@@ -126,3 +126,30 @@ its own record beside this file.
      - 0
      - 0
      - 7,537
+   * - route-5 (first top build)
+     - hiiumaa
+     - final, extracted
+     - +53
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 7,493
+   * - route-5
+     - spray_core
+     - final, extracted
+     - +19
+     - 0
+     - +1.8
+     - 0
+     - 0
+     - 3,900
+   * - route-5
+     - hiiumaa
+     - final, extracted
+     - +52
+     - 0
+     - +2.9
+     - 0
+     - 0
+     - 7,499
