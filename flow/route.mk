@@ -7,9 +7,11 @@ PLACED_ODB ?= 5_stitch.odb
 # Setup is repaired at the slow corner, hold at both.
 REPAIR_CORNERS := ss ff
 
-# Both levels go from detailed routing straight to the final stage.
+# The partition goes from detailed routing straight to the final stage, the
+# top through the routed ECO stage (eco.tcl), which splits the scan-enable
+# net that routing left at 353 ps in route-5.
 ROUTED_ODB_spray_core := 7_route.odb
-ROUTED_ODB_hiiumaa := 7_route.odb
+ROUTED_ODB_hiiumaa := 7_3_eco.odb
 
 # Sites kept free beside each cell when repair cells are legalized. The top
 # takes several thousand hold buffers and legalizes them without padding.
@@ -186,8 +188,8 @@ route-all: gds-spray_core views-spray_core gds-hiiumaa
 # Routed ECO
 # What routing left of setup, hold (both modes), slew and load is repaired
 # on extracted parasitics, and only the nets it touched are routed again
-# (flow/scripts/eco.tcl). Margins in ps. The stage stands beside the flow:
-# set ROUTED_ODB_<level> := 7_3_eco.odb to feed the final stage from it.
+# (flow/scripts/eco.tcl). Margins in ps. ROUTED_ODB_<level> above chooses
+# whether the final stage starts from it.
 ECO_SETUP_MARGIN := 0
 ECO_HOLD_MARGIN := 0
 
