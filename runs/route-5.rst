@@ -120,11 +120,21 @@ over 38 x 25 um. Global routing estimated the net under 272 ps. A threshold
 swap of the driver changes nothing (369.8, 367.4 and 368.5 ps at SS for R,
 SL and L on extracted wires), so the net must be split. On a copy of the
 routed top, the ECO stage (``eco.tcl`` with ``eco_slew.tcl``, margins 0)
-split it behind two BUFx16f cells and took the wires off three nets; the
-router left 22 markers (shorts and end-of-line spacing in the crowded
-message-state rows) after two runs, with the same markers back after a
-repeat on 208 nearby nets. The stage is therefore not in ``make signoff``,
-and the miss stands in ``signoff/pending``.
+split it behind two BUFx16f cells and took the wires off three nets. The
+router's first run stopped on a pin without access (DRT-1231), its second
+left 22 markers (shorts and end-of-line spacing in the crowded
+message-state rows), and a repeat in a fresh session on the 208 nets near
+them cleared every one:
+
+::
+
+   FIGURES 7_3_eco cells_changed 2 threshold_swaps 0 cells_removed 0 nets_rerouted 209 neighbours_rewired 0 drc_markers 0
+   FIGURES 7_3_eco setup_wns_ps 51.7 setup_tns_ps 0.0 hold_wns_ps 2.9 hold_tns_ps 0.0 cells 45843
+
+It took 41 minutes. An earlier version of the stage, which repeated the
+router in the same session, kept the 22 markers. Since 9021bba the top's
+final stage starts from the ECO stage; no build with it was signed off in
+this round, so the miss stands in ``signoff/pending``.
 
 Drop
 ----

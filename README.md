@@ -90,19 +90,20 @@ Closed:
   sign-off's power now agree by level and group.
 - Own checks that pass on route-5: flat timing, forwarded clocks, idle
   power, flat utilization, SLVT share, the PLL's surroundings, the floorplan
-  check of both levels and the cell counts by class. Each own check was seen
-  to fail on a broken input.
+  check of both levels and the cell counts by class. Each own check failed on
+  its broken input (`make check-targets-negative check-views-negative` on
+  route-5, `runs/excerpts/route5_targets.txt`).
 
 Open:
 
 - Signal slew at the top (see above). A threshold swap of the driver does
   not help (369.8 to 367.4 ps on extracted wires), so the net must be split.
   The routed ECO stage (`flow/scripts/eco.tcl` with `eco_slew.tcl`) splits
-  it behind two BUFx16f cells and routes only the three changed nets again,
-  but the router leaves markers in that crowded region of the message state
-  (22 after three runs on route-5), so the stage is not yet part of
-  `make signoff`. A trial of the stage on a copy of route-5's routed top is
-  recorded in `runs/route-5.rst`.
+  it behind two BUFx16f cells and routes only the changed nets again. On a
+  copy of route-5's routed top it left 0 router markers after 209 nets were
+  routed again (setup and hold unchanged, 41 minutes). Since 9021bba the
+  top's final stage starts from that stage; no build with it has been
+  signed off yet, so the miss stays in `signoff/pending`.
 - Clock slew at two pins of the top's tree, 71.0 and 70.5 ps at TT (limit
   60): leaf-split buffers that placement estimated under 55 ps at SS. Three
   changes have worked on this class (drive buffers behind gates, leaf
