@@ -158,6 +158,7 @@ set ::clock_tree_built 1
 source $::env(PROJECT_DIR)/flow/scripts/constraints.tcl
 source $::env(PROJECT_DIR)/flow/scripts/partition_nets.tcl
 report_stage 7_3_eco_before
+source $::env(PROJECT_DIR)/flow/scripts/eco_clock.tcl
 # repair_timing sets a routed design's parasitics source to detailed
 # routing, under which repair_design builds its trees from the global routes
 # read back with the database and stops with RSZ-0074 (a route that misses
