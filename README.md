@@ -115,12 +115,24 @@ Open:
   the top 77% of them (route-4 count) sit on scan inputs, a result of the
   core clock's 140 ps of skew at SS and of scan chains ordered by place
   only. No attempt on their cause was made in this round.
-- Mutants that survive: the context queue's full flag (only changes
-  timing; the formal proof covers the queue), the inverted clock of one
-  link-load group's gate and the partition's raw reset synchronizer and
-  acknowledgment port reset (equivalent as seen from the ports), and two
-  clock gates held open, which the bench cannot see without a reference
-  into the design that sign-off's bench check rejects.
+- Mutants that survive cannot be told apart at the top's ports, so the
+  bench, which sees only those, cannot catch them. The reasons come from
+  the RTL, and traces of every top output in runs with three seeds were
+  identical to the unmutated design's; none of them is proved formally.
+  - The inverted clock of link-load group 6's gate: the group loads at the
+    falling edge, and at the one rising edge where that shows, the selector
+    takes the word from the port register in both designs.
+  - The raw reset synchronizer's stage without reset: in the top the raw
+    reset is the core reset, which already holds the lock-qualified reset
+    low, so the partition's reset does not change.
+  - The tagger's gate and cost slice 7's gate held open: with their enables
+    low, every register behind them keeps its value.
+  - The acknowledgment port's valid flag without reset: it differs only at
+    the first edge of a reset, which lasts at least four edges and clears
+    whatever that edge took.
+  - The context queue's full flag held low (top): a full posted-write
+    queue always wins its bank, so only the timing of `ctx_ready` changes;
+    the formal proof covers the queue.
 - The cell count is above the plan's 48,000, mostly in the top's message
   state (4-bit generation per ID) and free list.
 - `signoff run --release` has not been run: a release needs every check
