@@ -6,10 +6,15 @@ Hiiumaa-ASE reaches the chip as one hard block, ``hiiumaa``, of 242.784 x
 SRAMs and its own PLL, and it runs at 800 MHz from that PLL. Signals are
 routed on M1 to M7, and the block's supply grid on M8 and M9 takes the
 flip-chip bumps directly. What is seen at the ports and registers is given in
-the interface specification. Every figure here comes from run route-5, built
-at 2eb6571, unless the text says otherwise. Its sign-off was repeated at
+the interface specification. The block is signed off in run route-6 (a
+clean build of 1eb1be0), which gives the figures of the PLL's surroundings,
+the forwarded clocks, the timing views, the hand-off check and the known
+limits. Route-6 has the same floorplan, placement and grid as route-5 and
+differs from the clock tree on, so the pin positions, the drop and the power
+breakdown are those of route-5 (built at 2eb6571, sign-off repeated at
 8d17d2a, which changes only the memories' power in the sign-off
-configuration, and the figures that this moves come from that run.
+configuration). Route-6 reads the same drop (1.34% ``VDD``, 1.67% ``VSS``,
+0.02% ``VDDPLL``) and 74.4 mW at the top.
 
 Outline
 -------
@@ -288,14 +293,14 @@ design in these places:
      - the PLL's LEF
 
 The PLL layout check (``tests/views/check_pll_layout.tcl``) measures the
-PLL's surroundings in the final top database. On route-5 it gives:
+PLL's surroundings in the final top database. On route-6 it gives:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Limit
-     - Route-5
+     - Route-6
    * - centre, from the die's centre line
      - 0.12 um (half the 0.24 um placement step)
      - 0.072 um west, on the core's south edge
@@ -310,7 +315,7 @@ PLL's surroundings in the final top database. On route-5 it gives:
      - 6.132 um
    * - signal shapes over the PLL
      - M6 and M7 only
-     - none, besides M5 stubs onto the PLL's own ten pins
+     - two nets on M6 and M7, besides M5 stubs onto the PLL's own ten pins
    * - ``VDDPLL`` pins and loads
      - two M9 pins, the PLL alone
      - two M9 straps, the PLL alone
@@ -378,8 +383,8 @@ Clocks
      - both
      - clocks for the host queues and the transport pipeline
 
-All clocks are asynchronous to each other. In route-5 the mean ``core_clk``
-arrival at the top's registers is 642.7, 491.7 and 405.9 ps at SS, TT and FF.
+All clocks are asynchronous to each other. In route-6 the mean ``core_clk``
+arrival at the top's registers is 641.3, 490.5 and 404.9 ps at SS, TT and FF.
 
 Forwarded clocks
 ~~~~~~~~~~~~~~~~
@@ -402,7 +407,7 @@ clock's own interfaces, the partition's included, at SS and FF, and
 requires the offset within 62.5 ps (5% of the period). The interface
 specification quotes the second.
 
-.. list-table:: Forwarded clock offsets, route-5
+.. list-table:: Forwarded clock offsets, route-6
    :header-rows: 1
 
    * - Clock
@@ -412,34 +417,34 @@ specification quotes the second.
      - Offset from the port registers (ps)
    * - ``core_clk_north``
      - SS
-     - 618.3
-     - -24.3
-     - -1.2
+     - 617.8
+     - -23.5
+     - -4.3
    * - ``core_clk_north``
      - TT
-     - 470.6
-     - -21.1
+     - 470.2
+     - -20.4
      - not checked
    * - ``core_clk_north``
      - FF
-     - 384.8
-     - -21.1
-     - -14.4
+     - 384.5
+     - -20.4
+     - -16.5
    * - ``core_clk_east``
      - SS
-     - 593.0
-     - -49.7
-     - -36.3
+     - 593.7
+     - -47.6
+     - -39.4
    * - ``core_clk_east``
      - TT
-     - 457.5
-     - -34.2
+     - 458.2
+     - -32.4
      - not checked
    * - ``core_clk_east``
      - FF
-     - 379.8
-     - -26.1
-     - -29.9
+     - 380.4
+     - -24.5
+     - -31.6
 
 ``core_clk_north`` serves 245 port registers (46 at the top, 199 in the
 partition) and ``core_clk_east`` 228, all in the partition. In route-4 the
@@ -622,12 +627,12 @@ these:
      - data may change at the reference edge, d before the forwarded edge,
        so the neighbour's hold must allow for d
 
-In route-5 every offset from the top's registers is negative, so the
+In route-6 every offset from the top's registers is negative, so the
 forwarded edge comes first. At SS, ``chk_valid`` (B = 500 ps,
-d = -49.7 ps) leaves the neighbour 450.3 ps for its wire and setup, and an
-input of the east interfaces must not change within 49.7 ps of the
-forwarded edge (26.1 ps at FF), which the neighbour's clock-to-output and
-wire must cover. For the north interfaces the figure is 24.3 ps. In
+d = -47.6 ps) leaves the neighbour 452.4 ps for its wire and setup, and an
+input of the east interfaces must not change within 47.6 ps of the
+forwarded edge (24.5 ps at FF), which the neighbour's clock-to-output and
+wire must cover. For the north interfaces the figure is 23.5 ps. In
 route-4, with d = +403.5 ps at SS, ``cmd_ready`` could change 403.5 ps
 before the neighbour's capturing edge.
 
@@ -639,7 +644,7 @@ database and its SPEF, one session a corner, with the functional SDC read
 without its ``set_driving_cell`` line. ``write_timing_model`` attaches arcs
 only to clocks that are defined on ports. ``core_clk`` is created on the
 PLL's ``clk_out`` pin inside the block, so the ports that it times carry
-capacitance only. The hand-off of route-5 gives the ports these models:
+capacitance only. The hand-off of route-6 gives the ports these models:
 
 .. list-table::
    :header-rows: 1
@@ -652,7 +657,7 @@ capacitance only. The hand-off of route-5 gives the ports these models:
      - the budgets and forwarded clock offsets above
    * - ``core_clk_north``, ``core_clk_east``
      - ``rising_edge`` and ``falling_edge`` groups related to the pin itself
-       (at SS and 1.44 fF, 559.8 and 533.7 ps, the latency from the PLL),
+       (at SS and 1.44 fF, 559.3 and 534.4 ps, the latency from the PLL),
        which OpenSTA drops on reading (STA-1212)
      - the forwarded clock offsets above
    * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata[15:0]``
@@ -662,7 +667,7 @@ capacitance only. The hand-off of route-5 gives the ports these models:
      - clock-to-output against ``reg_clk``
      - the Liberty or the budgets
    * - ``reg_clk``
-     - insertion of 422.8, 317.1 and 256.0 ps (max, at SS, TT and FF)
+     - insertion of 421.8, 314.6 and 252.9 ps (max, at SS, TT and FF)
      - balancing of the chip's ``reg_clk`` tree
    * - ``core_rst_n``, ``reg_rst_n``
      - one setup arc each against ``reg_clk``
@@ -693,7 +698,7 @@ outline. The M9 obstruction therefore covers the M9 supply pins too, which
 can be reached only from above, by the bumps. Inside the block, the
 partition's abstract blocks M1 to M7, and only the top's M8 and M9 supply
 straps pass over it. The PLL blocks M1 to M5. Signals may cross it on M6
-and M7 only, and in route-5 none does.
+and M7 only, and in route-6 two nets do.
 
 Hand-off views
 --------------
@@ -760,8 +765,8 @@ Read-back check
 ``make check-views`` reads every view of the folder back with OpenROAD and
 KLayout. Its negative run (``make check-views-negative``) removes the pin
 ``ll_valid`` from the top's LEF and must fail on it. On the hand-off of
-route-5 the check passed in ``make signoff`` at 2eb6571 (manifest, GDS and
-six sessions without a fault). The negative run was not repeated on it. On
+route-6 the check passed in ``make signoff`` (manifest, GDS and six
+sessions without a fault). The negative run was last made on route-5. On
 route-4's hand-off it failed as required, at the LEF, at the interface and
 at the Liberty of all three corners.
 
@@ -770,11 +775,11 @@ at the Liberty of all three corners.
 
    * - Part
      - What is checked
-     - Route-5
+     - Route-6
    * - manifest
      - every view listed once, with the expected level, view, corner and
        mode, one run and commit for all, and a matching checksum
-     - 18 views of run 2eb6571
+     - 18 views of run bbb02af
    * - GDS
      - one top cell named for the level and as large as its LEF, and at the
        top the partition's cell as large as the partition's LEF
@@ -782,7 +787,7 @@ at the Liberty of all three corners.
    * - netlist
      - links in each mode against the kit, the memories, the PLL and the
        partition's hand-off views at SS, every logic cell with a Liberty cell
-     - 430,740 instances at the top, 144,560 in the partition
+     - 430,019 instances at the top, 144,419 in the partition
    * - SPEF
      - every net with a load annotated
      - passed at both levels
@@ -808,28 +813,26 @@ at the Liberty of all three corners.
 Known limits
 ------------
 
-- The top fails sign-off on signal slew alone (route-5, sign-off at
-  8d17d2a): 353.2 ps at SS (limit 320 ps) on 17 clock-gate test enables of
-  the message state, all on one scan-enable net of 76 loads. A threshold
-  swap of its driver does not mend it, so the net must be split, and the
-  routed ECO stage's split has not yet routed clean. The partition passes
-  all 26 checks.
-- Two leaf-split buffer inputs of route-5's top clock tree exceed the 60 ps
-  clock slew target at TT, at 71.0 and 70.5 ps. Register clock pins reach
-  42.9 ps at the top, and the partition's tree stays within 53.3 ps.
-- Hold margins are small in route-5: +1.8 ps in the partition (FF), +2.2 ps
-  at the top (shift, FF), and +0.5 ps at SS with both levels timed flat.
+- Both levels pass sign-off in route-6 with no pending item, and every own
+  check passes. Clock slew at TT reaches 54.5 ps at the top's tree (limit
+  60), and register clock pins 39.1 ps.
+- Hold margins are small in route-6: +2.8 ps in the partition (FF), +3.2 ps
+  at the top (shift, FF), and +2.0 ps at SS with both levels timed flat.
+- Two clean builds with the same inputs up to routing gave different trees
+  and routes (route-6); each met every target, and a chip team that rebuilds the block
+  must sign its own build off.
 - No hand-off view has been tried in a chip-level run. The SDC files need
   the sign-off tool's ``sdc.tcl`` or a reference of the chip flow's own, and
   no integration tool has been tried on the M9 supply pins under the M9
   obstruction.
-- The final stage mends setup and hold by threshold swaps only, since a
-  routed ECO stage rerouted every net in route-2.
+- The top's final stage starts from the routed ECO stage, which routes
+  only the nets that it touched; the partition's final stage mends setup
+  and hold by threshold swaps only.
 - Mutants survive that hold a clock gate open, invert the clock of one
   link-load group's gate, leave the partition's raw reset synchronizer or
   acknowledgment port unreset, and change the context queue's full flag at
-  the top (route-5 sign-off scores of 100% and 95% at the top, 90% and 90%
-  in the partition).
-- The block holds 74,028 standard cells in route-5 against the plan's
-  48,000: 28,187 in the partition and 45,841 at the top, where 7,924 are
-  hold buffers and 5,306 clock tree cells.
+  the top (route-6 sign-off scores of 100% and 95% at the top, 90% and 90%
+  in the partition). None of them can be seen at the top's ports.
+- The block holds 74,521 standard cells in route-6 against the plan's
+  48,000: 28,214 in the partition and 46,307 at the top, where 8,424 are
+  hold buffers and 5,280 clock tree cells.

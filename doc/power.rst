@@ -93,8 +93,8 @@ and the figures below are copied from that file.
 Results
 -------
 
-Standard-cell power at TT in mW, from ``make idle-power`` on the route-5
-netlists and parasitics (build at 2eb6571):
+Standard-cell power at TT in mW, from ``make idle-power`` on the route-6
+netlists and parasitics (build B, a clone of 1eb1be0):
 
 .. list-table::
    :header-rows: 1
@@ -105,56 +105,56 @@ netlists and parasitics (build at 2eb6571):
      - Full load
    * - hiiumaa
      - clock tree ahead of the gates
-     - 0.504
-     - 0.504
+     - 0.515
+     - 0.515
    * - hiiumaa
      - gated clock tree
-     - 0.050
-     - 2.633
+     - 0.048
+     - 2.569
    * - hiiumaa
      - registers
      - 0.132
-     - 1.728
+     - 1.729
    * - hiiumaa
      - combinational
      - 0.005
-     - 0.875
+     - 0.884
    * - hiiumaa
      - leakage
      - 0.148
      - 0.139
    * - hiiumaa
      - standard cells
-     - 0.839
-     - 5.879
+     - 0.847
+     - 5.836
    * - spray_core
      - clock tree ahead of the gates
-     - 0.322
-     - 0.322
+     - 0.326
+     - 0.326
    * - spray_core
      - gated clock tree
      - 0.107
-     - 2.397
+     - 2.403
    * - spray_core
      - registers
      - 0.221
-     - 2.371
+     - 2.373
    * - spray_core
      - combinational
-     - 0.140
-     - 0.734
+     - 0.137
+     - 0.730
    * - spray_core
      - leakage
      - 0.038
      - 0.034
    * - spray_core
      - standard cells
-     - 0.827
-     - 5.857
+     - 0.828
+     - 5.865
    * - both
      - standard cells
-     - 1.666
-     - 11.736
+     - 1.675
+     - 11.701
 
 The macros in the same run, in mW:
 
@@ -178,11 +178,11 @@ The macros in the same run, in mW:
      - 2.650
      - 14.036
 
-Idle is 14.2% of full load (1.666 of 11.736 mW), within the specification's
+Idle is 14.3% of full load (1.675 of 11.701 mW), within the specification's
 limit. With the memories and the PLL, the full-load window comes to
-74.39 mW.
+74.36 mW. Route-5 read 14.2% (1.666 of 11.736 mW).
 
-The tree ahead of the gates draws the same 0.826 mW in both windows, since
+The tree ahead of the gates draws the same 0.841 mW in both windows, since
 it switches at every edge. It is half of the idle figure, so the margin to
 the limit depends on keeping that trunk short. At idle the top's memories
 draw only their leakage. The cost banks are clocked for the aging sweep

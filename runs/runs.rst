@@ -153,3 +153,21 @@ its own record beside this file.
      - 0
      - 0
      - 7,499
+   * - route-6
+     - spray_core
+     - final, extracted
+     - +47
+     - 0
+     - +2.8
+     - 0
+     - 0
+     - 3,903
+   * - route-6
+     - hiiumaa
+     - final, extracted
+     - +73
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 7,530
