@@ -80,11 +80,10 @@ hold +2.0 ps at SS and +2.8 ps at FF in both modes); clock slew at TT
 11.701 mW); flat utilization 52.5%; SLVT 8.2%; the PLL's surroundings; the
 floorplan check, the scan shift simulation (chains of 1,648 to 1,650 flops)
 and the cell counts of both levels; the four-state check; the formal
-proofs; the hand-off views and their read-back. The negative runs that
-``make signoff`` holds (scan, formal proof) failed as they should; those of
-the target checks and views (``make check-targets-negative
-check-views-negative``) were last run on route-5 and not repeated. Build A
-passed the same own checks.
+proofs; the hand-off views and their read-back. Every negative run failed
+as it should: those that ``make signoff`` holds (scan, formal proof), and
+``make check-targets-negative check-views-negative``, run afterwards on
+build B. Build A passed the same own checks.
 
 In build B the ECO stage found no clock net over the limit and no net to
 split (the worst signal slew was 293.6 ps on extracted wires). It repaired

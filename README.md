@@ -91,9 +91,6 @@ Open:
   SS and chains ordered by place only. No attempt on their cause was made.
 - The clock repeater rule of the ECO stage ran only on a copy of route-5's
   top; neither route-6 build needed it.
-- The negative runs of the target checks and the views
-  (`make check-targets-negative check-views-negative`) were last run on
-  route-5.
 - Mutants that survive cannot be told apart at the top's ports, so the
   bench, which sees only those, cannot catch them. The reasons come from
   the RTL, and traces of every top output in runs with three seeds were
