@@ -767,8 +767,8 @@ KLayout. Its negative run (``make check-views-negative``) removes the pin
 ``ll_valid`` from the top's LEF and must fail on it. On the hand-off of
 route-6 the check passed in ``make signoff`` (manifest, GDS and six
 sessions without a fault), and its negative run failed as required. On
-route-4's hand-off it failed as required, at the LEF, at the interface and
-at the Liberty of all three corners.
+route-4's hand-off the negative run was seen to fail at the LEF, at the
+interface and at the Liberty of all three corners.
 
 .. list-table::
    :header-rows: 1

@@ -77,6 +77,11 @@ Closed:
   (`make check-views`), integration notes (`doc/integration.rst`) and the
   power report (`doc/power.rst`).
 
+Release 1.0 (`runs/release-1.0.rst`): `signoff run --release` gives
+SIGNOFF PASS at both levels on the route-6 build, with the repository at
+63b876d (27 checks at the partition, 29 at the top). The hand-off views and
+their checksums are listed there.
+
 Open:
 
 - The same commit does not give the same layout twice. Placement repeats
@@ -111,7 +116,6 @@ Open:
     the formal proof covers the queue.
 - The cell count is above the plan's 48,000, mostly in the top's message
   state (4-bit generation per ID) and free list.
-- `signoff run --release`: see the release notes below.
 
 ## Tools
 
