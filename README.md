@@ -77,6 +77,9 @@ Closed:
   (`make check-views`), integration notes (`doc/integration.rst`) and the
   power report (`doc/power.rst`).
 
+`.ci/run` in a fresh clone with an empty home passed 14 of 14 steps at
+63b876d; later commits change only records and documents.
+
 Release 1.0 (`runs/release-1.0.rst`): `signoff run --release` gives
 SIGNOFF PASS at both levels on the route-6 build, with the repository at
 63b876d (27 checks at the partition, 29 at the top). The hand-off views and
@@ -87,8 +90,8 @@ Open:
 - The same commit does not give the same layout twice. Placement repeats
   exactly (global placement runs on one thread), but two clean builds of
   route-6 differ after the partition's detailed routing, and so at the
-  top's tree, and the partition's tree differed from route-5's with inputs
-  of the same hash. Both builds met every target; the source was not found.
+  top's tree, and the partition's tree differed from route-5's although
+  their inputs hash the same. Both builds met every target; the source was not found.
 - Hold margins are thin: +2.8 ps in the partition (FF), +3.2 ps at the top
   (shift, FF), +2.0 ps flat at SS.
 - Hold buffers are 14% of the partition's cells and 18% of the top's
@@ -98,8 +101,9 @@ Open:
   top; neither route-6 build needed it.
 - Mutants that survive cannot be told apart at the top's ports, so the
   bench, which sees only those, cannot catch them. The reasons come from
-  the RTL, and traces of every top output in runs with three seeds were
-  identical to the unmutated design's; none of them is proved formally.
+  the RTL. In a harness kept outside the repository, traces of every top
+  output in runs with three seeds were identical to the unmutated
+  design's; no proof of them is part of the repository.
   - The inverted clock of link-load group 6's gate: the group loads at the
     falling edge, and at the one rising edge where that shows, the selector
     takes the word from the port register in both designs.
