@@ -109,9 +109,18 @@ A and B then differ after detailed routing of the partition (final setup
 +50.3 and +47.2 ps), so the top reads different partition views, and its
 tree differs too (after the tree, setup -6.5 ps in A and +84.7 ps in B).
 Each build met every target, and its own figures are consistent, but the
-same commit does not give the same layout twice. The detailed router runs
-on four threads; whether it, or the tree builder between sessions, is the
-source was not found in this round.
+same inputs do not give the same layout twice.
+
+The partition's global-route databases of A and B, written out as DEF,
+differ in ten hold buffers only (``hold6191`` to ``hold6200``): the same
+cells at the same sites on the same nets, numbered in another order. The
+hold repair of that stage runs on four threads, and the order in which it
+names its buffers follows the threads. Every other line is equal, and from
+that point the detailed router, whose work follows net and cell order,
+gives routes that differ on most nets. Naming the repair's cells in an
+order that does not follow the threads, or running that repair on one
+thread, is the next step; neither was tried. Why the partition's tree of
+this session differs from route-5's was not found.
 
 Not done
 --------

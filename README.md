@@ -91,7 +91,10 @@ Open:
   exactly (global placement runs on one thread), but two clean builds of
   route-6 differ after the partition's detailed routing, and so at the
   top's tree, and the partition's tree differed from route-5's although
-  their inputs hash the same. Both builds met every target; the source was not found.
+  their inputs hash the same. Both builds met every target. The first
+  difference is the order in which the partition's global-route hold
+  repair, on four threads, numbers ten of its buffers (`runs/route-6.rst`);
+  no fix was tried.
 - Hold margins are thin: +2.8 ps in the partition (FF), +3.2 ps at the top
   (shift, FF), +2.0 ps flat at SS.
 - Hold buffers are 14% of the partition's cells and 18% of the top's
