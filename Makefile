@@ -10,12 +10,24 @@ FLOW_HOME ?= /opt/orfs/flow
 export PROJECT_DIR FLOW_HOME
 export TMPDIR := /tmp
 
-# Every tool runs on four threads. Global placement runs on one, with OpenMP
-# held to one thread as well: on more, its result follows the order in which
-# the threads get a CPU, and a busy machine gave another partition from the
-# same inputs.
-OPENROAD := openroad -no_init -exit -threads 4
-OPENROAD_SERIAL := OMP_NUM_THREADS=1 openroad -no_init -exit -threads 1
+# Threads
+# Every stage runs on one thread, with OpenMP held to one as well, and only
+# detailed routing sets four for itself. On more threads a result can follow
+# the order in which the threads get a CPU: global placement gave another
+# partition on a busy machine, and two clock tree stages from one database
+# mirrored 10,631 and 10,632 cells in their last legalization.
+OPENROAD := openroad -no_init -exit -threads 1
+export OMP_NUM_THREADS := 1
+
+# Math routines
+# glibc chooses its math routines by the processor's features, and their
+# results differ in the last bit: global placement of one partition from
+# equal inputs, on one thread, began differently on three machines of the
+# same kind, and differently again here with the features masked. The flow's
+# tools run with every feature above the x86-64 baseline masked, so that
+# each machine takes the same routines. The sign-off command runs without
+# this setting.
+export GLIBC_TUNABLES := glibc.cpu.hwcaps=-AVX,-AVX2,-AVX512F,-FMA,-FMA4,-SSE4_1,-SSE4_2
 
 LEVELS := spray_core hiiumaa
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
@@ -83,7 +95,7 @@ $(BUILD)/$(1)/stamps/scan.sha: STAMP_INPUTS = flow/scripts/scan_swap.tcl flow/sc
 $(BUILD)/$(1)/stamps/pdn.sha: STAMP_INPUTS = flow/scripts/pdn.tcl flow/$(1)/pdn.tcl flow/scripts/supply_pins.tcl
 $(BUILD)/$(1)/stamps/global_place.sha: STAMP_INPUTS = $(call VIEWS,$(1)) flow/scripts/global_place.tcl \
   flow/scripts/constraints.tcl flow/scripts/supply_pins.tcl $(SDC_$(1))
-$(BUILD)/$(1)/stamps/global_place.sha: STAMP_SETTINGS = PLACE_DENSITY=$(PLACE_DENSITY_$(1)) TOOL=$(OPENROAD_SERIAL)
+$(BUILD)/$(1)/stamps/global_place.sha: STAMP_SETTINGS = PLACE_DENSITY=$(PLACE_DENSITY_$(1)) TOOL=$(OPENROAD)
 $(BUILD)/$(1)/stamps/place.sha: STAMP_INPUTS = $(call VIEWS,$(1)) flow/scripts/place.tcl \
   flow/scripts/constraints.tcl flow/scripts/supply_pins.tcl $(SDC_$(1))
 
@@ -100,7 +112,7 @@ $(BUILD)/$(1)/4_pdn.odb: $(BUILD)/$(1)/3_scan.odb $(BUILD)/$(1)/stamps/pdn.sha
 	$$(call openroad_stage,$(1),pdn,ss)
 
 $(BUILD)/$(1)/5_1_global_place.odb: $(BUILD)/$(1)/4_pdn.odb $(BUILD)/$(1)/stamps/global_place.sha
-	$$(call openroad_stage,$(1),global_place,ss,,$(OPENROAD_SERIAL))
+	$$(call openroad_stage,$(1),global_place,ss)
 
 $(BUILD)/$(1)/5_place.odb: $(BUILD)/$(1)/5_1_global_place.odb $(BUILD)/$(1)/stamps/place.sha
 	$$(call openroad_stage,$(1),place,ss)
@@ -193,8 +205,8 @@ SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) gds-hiiumaa views-spray_core
 	status=0; \
-	signoff run signoff/spray_core.toml $(SIGNOFF_FLAGS) -j 6 --out $(BUILD)/signoff/spray_core || status=1; \
-	signoff run signoff/hiiumaa.toml $(SIGNOFF_FLAGS) -j 6 --out $(BUILD)/signoff/hiiumaa || status=1; \
+	env -u GLIBC_TUNABLES signoff run signoff/spray_core.toml $(SIGNOFF_FLAGS) -j 6 --out $(BUILD)/signoff/spray_core || status=1; \
+	env -u GLIBC_TUNABLES signoff run signoff/hiiumaa.toml $(SIGNOFF_FLAGS) -j 6 --out $(BUILD)/signoff/hiiumaa || status=1; \
 	$(MAKE) check-targets || status=1; \
 	$(MAKE) -k check-scan-spray_core check-scan-hiiumaa check-floorplan-spray_core check-floorplan-hiiumaa \
 	  fourstate formal cell-classes || status=1; \

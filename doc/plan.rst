@@ -168,6 +168,19 @@ other. On one bank they alternate, and the aging step takes one cycle in
 ``AGE_INTERVAL`` (1 in 64 by default), which leaves 984 decisions per 1,000
 cycles on a bank that carries all traffic.
 
+The plan first estimated 48,000 placed cells, about 28,000 in ``spray_core``
+and 20,000 in the top's own logic, and left ``SLOTS`` (6 to 8) to bring the
+count near that figure. With ``SLOTS`` at 6, the low end of its range, the
+design places 56,663 cells, 23,041 in the partition and 33,622 at the top
+(route-6). The partition came in under its share, so the estimate went wrong
+at the top, whose message state and free list are held in flops rather than
+memories. Of the top's 8,738 synthesized flops, 5,120 hold the message state
+(a live bit and a 4-bit generation for each of 1,024 IDs) and 1,500 the free
+list. With their read multiplexers and write decode they make most of the
+top's 33,528 synthesized cells. The planned size is therefore about
+57,000 placed cells, 23,000 in the partition and 34,000 at the top. No
+function was cut to reach the first figure.
+
 Pipeline
 --------
 

@@ -7,10 +7,11 @@ PLACED_ODB ?= 5_stitch.odb
 # Setup is repaired at the slow corner, hold at both.
 REPAIR_CORNERS := ss ff
 
-# The partition goes from detailed routing straight to the final stage, the
-# top through the routed ECO stage (eco.tcl), which splits the scan-enable
-# net that routing left at 353 ps in route-5.
-ROUTED_ODB_spray_core := 7_route.odb
+# Both levels go from detailed routing through the routed ECO stage
+# (eco.tcl) to the final stage. At the top it split the scan-enable net that
+# routing left at 353 ps in route-5. A clean build of the partition without
+# it missed hold by 1.5 ps at FF on a scan input.
+ROUTED_ODB_spray_core := 7_3_eco.odb
 ROUTED_ODB_hiiumaa := 7_3_eco.odb
 
 # Sites kept free beside each cell when repair cells are legalized. The top
@@ -75,7 +76,7 @@ $(BUILD)/$(1)/stamps/groute.sha: STAMP_SETTINGS = HOLD_MARGIN=$(HOLD_MARGIN_$(1)
 $(BUILD)/$(1)/stamps/groute.sha: STAMP_INPUTS = $(call VIEWS,$(1)) flow/scripts/groute.tcl flow/scripts/partition_nets.tcl \
   flow/scripts/constraints.tcl flow/scripts/stage_report.tcl $(SDC_$(1))
 $(BUILD)/$(1)/stamps/route.sha: STAMP_INPUTS = $(call VIEWS,$(1)) flow/scripts/route.tcl
-$(BUILD)/$(1)/stamps/final.sha: STAMP_INPUTS = $(call VIEWS,$(1)) flow/scripts/final.tcl flow/scripts/final_swaps.tcl \
+$(BUILD)/$(1)/stamps/final.sha: STAMP_INPUTS = $(call VIEWS,$(1)) flow/scripts/final.tcl flow/scripts/final_swaps.tcl flow/scripts/gds_dates.py \
   flow/scripts/constraints.tcl flow/scripts/stage_report.tcl $(SDC_$(1))
 
 $(BUILD)/$(1)/6_cts.odb: $(BUILD)/$(1)/$(PLACED_ODB) $(BUILD)/$(1)/stamps/cts.sha
@@ -131,6 +132,7 @@ define stream
 	  -rd in_files="$(GDS_FILES_$(1))" -rd seal_file="" -rd out_file=$(PROJECT_DIR)/$(BUILD)/$(1)/final.gds \
 	  -rd tech_file=$(PROJECT_DIR)/$(BUILD)/$(1)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/$(1)/logs/gds.log
+	python3 flow/scripts/gds_dates.py $(BUILD)/$(1)/final.gds 2>&1 | tee -a $(BUILD)/$(1)/logs/gds.log
 endef
 
 KIT_GDS := $(foreach flavour,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
@@ -189,9 +191,13 @@ route-all: gds-spray_core views-spray_core gds-hiiumaa
 # What routing left of setup, hold (both modes), slew and load is repaired
 # on extracted parasitics, and only the nets it touched are routed again
 # (flow/scripts/eco.tcl). Margins in ps. ROUTED_ODB_<level> above chooses
-# whether the final stage starts from it.
-ECO_SETUP_MARGIN := 0
-ECO_HOLD_MARGIN := 0
+# whether the final stage starts from it. The hold margin covers what the
+# flow's extraction and sign-off's differ by (1.5 ps on one scan input of a
+# clean partition build) and what the partition loses in flat timing (0.8 ps
+# in route-6), with room to spare. The stage stops the build if either mode
+# ends with negative slack.
+ECO_SETUP_MARGIN := 5
+ECO_HOLD_MARGIN := 5
 
 define eco_rules
 $(BUILD)/$(1)/stamps/eco.sha: STAMP_INPUTS = $(call VIEWS,$(1)) flow/scripts/eco.tcl flow/scripts/eco_slew.tcl flow/scripts/eco_clock.tcl \

@@ -4,7 +4,6 @@ source $::env(PROJECT_DIR)/flow/scripts/libraries.tcl
 read_db $::env(BUILD_DIR)/$::env(PLACED_ODB)
 source $::env(PROJECT_DIR)/flow/scripts/constraints.tcl
 source $::env(PROJECT_DIR)/flow/scripts/stage_report.tcl
-set_thread_count 4
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set block [ord::get_db_block]
 
@@ -232,11 +231,29 @@ proc nearest_leaf { root x y } {
 # A memory's two clock pins add 50 fF, which on a leaf net beside its
 # registers gave 74 ps of slew at the typical corner (limit 60). Each memory
 # therefore gets a BUFx12 of its own on the net that feeds its nearest leaf
-# buffer, so it is clocked at the depth of the leaf's registers.
-set memory_leaves {}
+# buffer, so it is clocked at the depth of the leaf's registers. The leaf is
+# chosen once per memory and clock, from the mean position of its clock pins:
+# chosen pin by pin, the write and read pins of one memory could land on
+# different nets, and the one buffer meant for both then stopped the stage
+# (ODB-1200).
+set memory_groups {}
 foreach entry $memory_pins {
   lassign $entry iterm net_name
-  lassign [$iterm getAvgXY] found x y
+  dict lappend memory_groups [list [[$iterm getInst] getName] $net_name] $iterm
+}
+set units [[ord::get_db_tech] getDbUnitsPerMicron]
+set memory_index 0
+dict for {key iterms} $memory_groups {
+  lassign $key memory net_name
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set x [expr { $x + $pin_x }]
+    set y [expr { $y + $pin_y }]
+  }
+  set x [expr { round(double($x) / [llength $iterms]) }]
+  set y [expr { round(double($y) / [llength $iterms]) }]
   set best [nearest_leaf [$block findNet $net_name] $x $y]
   set parent $best
   foreach driver [$best getITerms] {
@@ -244,18 +261,11 @@ foreach entry $memory_pins {
       set parent [[[$driver getInst] findITerm A] getNet]
     }
   }
-  $iterm connect $parent
-  dict lappend memory_leaves [[$iterm getInst] getName] [list $parent $x $y \
-    [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
-  puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$parent getName]"
-}
-set units [[ord::get_db_tech] getDbUnitsPerMicron]
-set memory_index 0
-dict for {memory entries} $memory_leaves {
-  lassign [lindex $entries 0] parent x y
   set loads {}
-  foreach entry $entries {
-    lappend loads [lindex $entry 3]
+  foreach iterm $iterms {
+    $iterm connect $parent
+    lappend loads [sta::find_pin $memory/[[$iterm getMTerm] getName]]
+    puts "$memory/[[$iterm getMTerm] getName] on [$parent getName]"
   }
   insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_nets -of_objects [lindex $loads 0]] -load_pins $loads \
     -location [list [expr { double($x) / $units }] [expr { double($y) / $units }]] \

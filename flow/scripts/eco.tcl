@@ -17,7 +17,7 @@ proc run_session { name body } {
   set file [open $script w]
   puts $file $body
   close $file
-  exec openroad -no_init -exit -threads 4 $script >@ stdout 2>@ stderr
+  exec openroad -no_init -exit -threads 1 $script >@ stdout 2>@ stderr
 }
 
 # Margins
@@ -48,7 +48,6 @@ if { $shift_sdc != "" } {
     source $::env(PROJECT_DIR)/flow/scripts/libraries.tcl
     read_db $::env(BUILD_DIR)/7_route.odb
     source $::env(PROJECT_DIR)/flow/scripts/stage_report.tcl
-    set_thread_count 4
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
     unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
     set block [ord::get_db_block]
@@ -87,7 +86,6 @@ if { $shift_sdc != "" } {
 
 read_db $eco_odb
 source $::env(PROJECT_DIR)/flow/scripts/stage_report.tcl
-set_thread_count 4
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
 set block [ord::get_db_block]
@@ -256,6 +254,7 @@ global_route -end_incremental -congestion_report_file $reports/7_3_eco_congestio
 # The router can stop with DRT-1231 (a pin without access point) on a net
 # that was not touched, as it did on scan enable pins at both levels of
 # route-4. That net then loses its wire, and the router runs again.
+set_thread_count 4
 for { set run 1 } { 1 } { incr run } {
   utl::teeStringBegin
   set failed [catch { detailed_route -output_drc $reports/7_3_eco_drc.rpt -verbose 1 } message]
@@ -281,6 +280,7 @@ for { set run 1 } { 1 } { incr run } {
     error "Detailed routing stopped: $message"
   }
 }
+set_thread_count 1
 file delete $::env(BUILD_DIR)/7_3_eco_routed.spef
 
 # The router may also rewire neighbours of the routed nets while it clears
@@ -325,7 +325,6 @@ for { set repeat 1 } { $markers > 0 && $markers <= 1000 && $repeat <= 3 } { incr
   puts "ECO routing left $markers markers, repeat $repeat"
   run_session reroute {
     read_db $::env(BUILD_DIR)/7_3_eco.odb
-    set_thread_count 4
     set block [ord::get_db_block]
     set units [[ord::get_db_tech] getDbUnitsPerMicron]
     set report $::env(BUILD_DIR)/reports/7_3_eco_drc.rpt
@@ -375,6 +374,7 @@ for { set repeat 1 } { $markers > 0 && $markers <= 1000 && $repeat <= 3 } { incr
     close $file
 
     set_routing_layers -signal M2-M7 -clock M4-M7
+    set_thread_count 4
     detailed_route -output_drc $report -verbose 1
     write_db $::env(BUILD_DIR)/7_3_eco.odb
   }
@@ -427,4 +427,20 @@ foreach { stage sdc } $modes {
 
 if { $markers > 0 } {
   error "Detailed routing left $markers violations, listed in $reports/7_3_eco_drc.rpt"
+}
+
+# Negative slack stops the build
+foreach { stage sdc } $modes {
+  set file [open $reports/${stage}_figures.txt]
+  set figures [read $file]
+  close $file
+  foreach key {setup_wns_ps hold_wns_ps} {
+    if { ![regexp "$key (\\S+)" $figures -> slack] || ![string is double -strict $slack] } {
+      error "No $key in $reports/${stage}_figures.txt"
+    }
+    # A slack printed as -0.0 is a miss of under 0.05 ps.
+    if { [string match -* $slack] } {
+      error "$stage ends with $key $slack"
+    }
+  }
 }

@@ -3,7 +3,6 @@
 source $::env(PROJECT_DIR)/flow/scripts/libraries.tcl
 read_db $::env(BUILD_DIR)/$::env(ROUTED_ODB)
 source $::env(PROJECT_DIR)/flow/scripts/stage_report.tcl
-set_thread_count 4
 
 # Filler
 # Plain filler only, since decap cells placed among routed wires can break
@@ -22,6 +21,7 @@ write_verilog $::env(BUILD_DIR)/final.v
 # Extracted timing at both corners
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(BUILD_DIR)/final.spef
+exec sed -i {1,10s/^\*DATE .*/*DATE ""/} $::env(BUILD_DIR)/final.spef
 foreach corner $corners {
   read_spef -corner $corner $::env(BUILD_DIR)/final.spef
 }
@@ -164,4 +164,14 @@ foreach swap $swap_list {
 close $file
 if { $swaps > 0 } {
   report_stage final
+}
+
+# Negative slack stops the build
+# The swaps above are applied by final_swaps.tcl, so these figures include them.
+set setup_slack [sta::worst_slack_scene [sta::find_scene $slow] max]
+set hold_slack [sta::worst_slack_scene [sta::find_scene $fast] min]
+puts [format "Final slack: setup %.3f ps at %s, hold %.3f ps at %s" [expr { 1e12 * $setup_slack }] $slow \
+  [expr { 1e12 * $hold_slack }] $fast]
+if { $setup_slack < 0 || $hold_slack < 0 } {
+  error "The final stage ends with negative slack"
 }

@@ -14,7 +14,6 @@
 source $::env(PROJECT_DIR)/flow/scripts/libraries.tcl
 read_db $::env(BUILD_DIR)/6_cts.odb
 source $::env(PROJECT_DIR)/flow/scripts/stage_report.tcl
-set_thread_count 4
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
 

@@ -57,4 +57,7 @@ foreach module [env_var_or_empty SYNTH_BLACKBOXES] {
 tee -o $::env(REPORTS_DIR)/synth_check.txt check
 tee -o $::env(REPORTS_DIR)/synth_stat.txt stat {*}$lib_args
 check -assert -mapped
+# Source locations name the checkout, so they are dropped
+setattr -unset src
+setattr -mod -unset src
 write_verilog -nohex -nodec $::env(RESULTS_DIR)/1_2_yosys.v

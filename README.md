@@ -103,10 +103,9 @@ Open:
 - The clock repeater rule of the ECO stage ran only on a copy of route-5's
   top; neither route-6 build needed it.
 - Mutants that survive cannot be told apart at the top's ports, so the
-  bench, which sees only those, cannot catch them. The reasons come from
-  the RTL. In a harness kept outside the repository, traces of every top
-  output in runs with three seeds were identical to the unmutated
-  design's; no proof of them is part of the repository.
+  bench, which sees only those, cannot catch them. The reasons below come
+  from reading the RTL; no trace comparison or proof of them is part of the
+  repository.
   - The inverted clock of link-load group 6's gate: the group loads at the
     falling edge, and at the one rising edge where that shows, the selector
     takes the word from the port register in both designs.
