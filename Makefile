@@ -19,15 +19,8 @@ export TMPDIR := /tmp
 OPENROAD := openroad -no_init -exit -threads 1
 export OMP_NUM_THREADS := 1
 
-# Math routines
-# glibc chooses its math routines by the processor's features, and their
-# results differ in the last bit: global placement of one partition from
-# equal inputs, on one thread, began differently on three machines of the
-# same kind, and differently again here with the features masked. The flow's
-# tools run with every feature above the x86-64 baseline masked, so that
-# each machine takes the same routines. The sign-off command runs without
-# this setting.
-export GLIBC_TUNABLES := glibc.cpu.hwcaps=-AVX,-AVX2,-AVX512F,-FMA,-FMA4,-SSE4_1,-SSE4_2
+# Stages that write the design run in a fixed environment (flow/tool.sh).
+FLOW_OPENROAD := $(PROJECT_DIR)/flow/tool.sh openroad -no_init -exit -threads 1
 
 LEVELS := spray_core hiiumaa
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
@@ -77,15 +70,15 @@ endef
 
 # OpenROAD stages
 # $(1) is the level, $(2) the stage script, $(3) the corners it loads,
-# $(4) the log's name if not the script's and $(5) the tool if not $(OPENROAD).
+# $(4) the log's name if not the script's and $(5) the tool if not $(FLOW_OPENROAD).
 define openroad_stage
 	@mkdir -p $(BUILD)/$(1)/logs
 	LEVEL=$(1) BUILD_DIR=$(PROJECT_DIR)/$(BUILD)/$(1) CORNERS="$(3)" \
 	SDC_FILE=$(PROJECT_DIR)/$(SDC_$(1)) PLACE_DENSITY=$(PLACE_DENSITY_$(1)) \
-	  $(or $(5),$(OPENROAD)) $(PROJECT_DIR)/flow/scripts/$(2).tcl 2>&1 | tee $(BUILD)/$(1)/logs/$(or $(4),$(2)).log
+	  $(or $(5),$(FLOW_OPENROAD)) $(PROJECT_DIR)/flow/scripts/$(2).tcl 2>&1 | tee $(BUILD)/$(1)/logs/$(or $(4),$(2)).log
 endef
 
-VIEWS = flow/scripts/libraries.tcl flow/$(1)/views.tcl
+VIEWS = flow/tool.sh flow/scripts/libraries.tcl flow/$(1)/views.tcl
 
 define level_rules
 $(BUILD)/$(1)/stamps/synth.sha: STAMP_INPUTS = $(RTL_FILES) flow/$(1)/config.mk flow/scripts/synth.tcl
@@ -95,7 +88,7 @@ $(BUILD)/$(1)/stamps/scan.sha: STAMP_INPUTS = flow/scripts/scan_swap.tcl flow/sc
 $(BUILD)/$(1)/stamps/pdn.sha: STAMP_INPUTS = flow/scripts/pdn.tcl flow/$(1)/pdn.tcl flow/scripts/supply_pins.tcl
 $(BUILD)/$(1)/stamps/global_place.sha: STAMP_INPUTS = $(call VIEWS,$(1)) flow/scripts/global_place.tcl \
   flow/scripts/constraints.tcl flow/scripts/supply_pins.tcl $(SDC_$(1))
-$(BUILD)/$(1)/stamps/global_place.sha: STAMP_SETTINGS = PLACE_DENSITY=$(PLACE_DENSITY_$(1)) TOOL=$(OPENROAD)
+$(BUILD)/$(1)/stamps/global_place.sha: STAMP_SETTINGS = PLACE_DENSITY=$(PLACE_DENSITY_$(1)) TOOL="$(OPENROAD)"
 $(BUILD)/$(1)/stamps/place.sha: STAMP_INPUTS = $(call VIEWS,$(1)) flow/scripts/place.tcl \
   flow/scripts/constraints.tcl flow/scripts/supply_pins.tcl $(SDC_$(1))
 
@@ -139,7 +132,7 @@ define placed_view
 	if [ -e $(ROUTED_VIEWS) ]; then \
 	  echo "Routed partition views stand in $(ABSTRACT); placement view $(1) not written"; \
 	else LEVEL=spray_core BUILD_DIR=$(PROJECT_DIR)/$(BUILD)/spray_core CORNERS="$(1)" \
-	  $(OPENROAD) $(PROJECT_DIR)/flow/scripts/abstract.tcl 2>&1 | tee $(BUILD)/spray_core/logs/abstract_$(1).log; fi
+	  $(FLOW_OPENROAD) $(PROJECT_DIR)/flow/scripts/abstract.tcl 2>&1 | tee $(BUILD)/spray_core/logs/abstract_$(1).log; fi
 endef
 
 $(ABSTRACT)/spray_core.lef $(ABSTRACT)/spray_core_ss.lib &: $(BUILD)/spray_core/5_place.odb \
@@ -205,8 +198,8 @@ SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) gds-hiiumaa views-spray_core
 	status=0; \
-	env -u GLIBC_TUNABLES signoff run signoff/spray_core.toml $(SIGNOFF_FLAGS) -j 6 --out $(BUILD)/signoff/spray_core || status=1; \
-	env -u GLIBC_TUNABLES signoff run signoff/hiiumaa.toml $(SIGNOFF_FLAGS) -j 6 --out $(BUILD)/signoff/hiiumaa || status=1; \
+	signoff run signoff/spray_core.toml $(SIGNOFF_FLAGS) -j 6 --out $(BUILD)/signoff/spray_core || status=1; \
+	signoff run signoff/hiiumaa.toml $(SIGNOFF_FLAGS) -j 6 --out $(BUILD)/signoff/hiiumaa || status=1; \
 	$(MAKE) check-targets || status=1; \
 	$(MAKE) -k check-scan-spray_core check-scan-hiiumaa check-floorplan-spray_core check-floorplan-hiiumaa \
 	  fourstate formal cell-classes || status=1; \

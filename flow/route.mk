@@ -90,7 +90,7 @@ $(BUILD)/$(1)/7_route.odb: $(BUILD)/$(1)/7_1_groute.odb $(BUILD)/$(1)/stamps/rou
 
 $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def &: $(BUILD)/$(1)/$(ROUTED_ODB_$(1)) $(BUILD)/$(1)/stamps/final.sha
 	$$(call route_stage,$(1),final)
-	BUILD_DIR=$(PROJECT_DIR)/$(BUILD)/$(1) $(OPENROAD) $(PROJECT_DIR)/flow/scripts/final_swaps.tcl 2>&1 | \
+	BUILD_DIR=$(PROJECT_DIR)/$(BUILD)/$(1) $(FLOW_OPENROAD) $(PROJECT_DIR)/flow/scripts/final_swaps.tcl 2>&1 | \
 	  tee $(BUILD)/$(1)/logs/final_swaps.log
 
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def $(BUILD)/$(1)/stamps/final.sha
@@ -117,7 +117,7 @@ define route_stage
 	SHIFT_HOLD_MARGIN=$(SHIFT_HOLD_MARGIN) \
 	HOLD_MARGIN=$(HOLD_MARGIN_$(1)) HOLD_ROUNDS=$(HOLD_ROUNDS_$(1)) \
 	  /usr/bin/time -f "ELAPSED $(2) %e s, %M kB" \
-	  $(OPENROAD) $(PROJECT_DIR)/flow/scripts/$(2).tcl 2>&1 | tee $(BUILD)/$(1)/logs/$(2).log
+	  $(FLOW_OPENROAD) $(PROJECT_DIR)/flow/scripts/$(2).tcl 2>&1 | tee $(BUILD)/$(1)/logs/$(2).log
 endef
 
 # GDS
@@ -164,7 +164,7 @@ $(BUILD)/spray_core/stamps/abstract_routed.sha: STAMP_INPUTS = $(call VIEWS,spra
 define routed_view
 	@mkdir -p $(BUILD)/spray_core/logs
 	LEVEL=spray_core BUILD_DIR=$(PROJECT_DIR)/$(BUILD)/spray_core CORNERS=$(1) \
-	  $(OPENROAD) $(PROJECT_DIR)/flow/scripts/abstract_routed.tcl 2>&1 | tee $(BUILD)/spray_core/logs/abstract_routed_$(1).log
+	  $(FLOW_OPENROAD) $(PROJECT_DIR)/flow/scripts/abstract_routed.tcl 2>&1 | tee $(BUILD)/spray_core/logs/abstract_routed_$(1).log
 endef
 
 # The fast view is written last, so its latency figure stands for all three.

@@ -147,3 +147,25 @@ committed. The integration notes describe each view.
      -
      - shift
      - ``8533dcb113a7623c2adb771e88c92aecbd3d54c4c8942217a0889a79913abe27``
+
+Clean rebuild
+-------------
+
+The 1.0 views cannot be rebuilt. A fresh clone of 898c8ef, with an empty
+build folder and an empty home, did not reach sign-off in one
+``make signoff``:
+
+- The partition built to a final database other than build B's: 95.0 ps of
+  core clock skew at SS after the tree, 28,338 routed cells and
+  3,911.8 um2 (build B: 28,214 and 3,902.8), setup +32.4 ps. Its final
+  stage printed a hold slack of -0.0 ps and went on.
+- ``signoff run`` on that database failed hold at FF in both modes by
+  1.5 ps, from ``scan_in[3]`` to ``u_chunker.u_ids.entry[0][7]_reg/SI``,
+  one endpoint of 9,490.
+- The top's clock tree stage stopped with ODB-1200: the write and read
+  clock pins of ``u_tracker.gen_bitmap[5].u_bitmap_bank.u_macro`` had been
+  given leaves on two different nets, and the one buffer meant for both
+  could not be inserted.
+
+Release 1.0.1 (``runs/release-1.0.1.rst``) follows from the fixes of
+these faults.

@@ -4,10 +4,6 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-# The sign-off command runs without the flow's masked math routines; make
-# sets them again for the flow's own tools.
-unset GLIBC_TUNABLES
-
 passed=0
 failed=0
 failures=()
