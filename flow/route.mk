@@ -76,7 +76,7 @@ $(BUILD)/$(1)/stamps/groute.sha: STAMP_SETTINGS = HOLD_MARGIN=$(HOLD_MARGIN_$(1)
 $(BUILD)/$(1)/stamps/groute.sha: STAMP_INPUTS = $(call VIEWS,$(1)) flow/scripts/groute.tcl flow/scripts/partition_nets.tcl \
   flow/scripts/constraints.tcl flow/scripts/stage_report.tcl $(SDC_$(1))
 $(BUILD)/$(1)/stamps/route.sha: STAMP_INPUTS = $(call VIEWS,$(1)) flow/scripts/route.tcl
-$(BUILD)/$(1)/stamps/final.sha: STAMP_INPUTS = $(call VIEWS,$(1)) flow/scripts/final.tcl flow/scripts/final_swaps.tcl flow/scripts/gds_dates.py \
+$(BUILD)/$(1)/stamps/final.sha: STAMP_INPUTS = $(call VIEWS,$(1)) flow/scripts/final.tcl flow/scripts/final_swaps.tcl flow/scripts/gds_dates.py flow/scripts/slack_check.tcl \
   flow/scripts/constraints.tcl flow/scripts/stage_report.tcl $(SDC_$(1))
 
 $(BUILD)/$(1)/6_cts.odb: $(BUILD)/$(1)/$(PLACED_ODB) $(BUILD)/$(1)/stamps/cts.sha
@@ -200,7 +200,7 @@ ECO_SETUP_MARGIN := 5
 ECO_HOLD_MARGIN := 5
 
 define eco_rules
-$(BUILD)/$(1)/stamps/eco.sha: STAMP_INPUTS = $(call VIEWS,$(1)) flow/scripts/eco.tcl flow/scripts/eco_slew.tcl flow/scripts/eco_clock.tcl \
+$(BUILD)/$(1)/stamps/eco.sha: STAMP_INPUTS = $(call VIEWS,$(1)) flow/scripts/eco.tcl flow/scripts/eco_slew.tcl flow/scripts/eco_clock.tcl flow/scripts/slack_check.tcl \
   flow/scripts/constraints.tcl flow/scripts/partition_nets.tcl flow/scripts/stage_report.tcl \
   flow/scripts/supply_pins.tcl $(SDC_$(1)) $(SHIFT_SDC_$(1))
 $(BUILD)/$(1)/stamps/eco.sha: STAMP_SETTINGS = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
@@ -215,3 +215,16 @@ eco-$(1): $(BUILD)/$(1)/7_3_eco.odb
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call eco_rules,$(level))))
+
+# Slack check of the ECO and final stages, on figures whose hold slack reads
+# -0.0 ps and on figures without a setup slack. Each must stop.
+SLACK_CHECK = tclsh flow/scripts/slack_check.tcl $(1)
+
+.PHONY: check-slack-negative
+check-slack-negative:
+	@mkdir -p $(TARGETS_BUILD)/negative
+	printf 'FIGURES final setup_wns_ps 10.9 setup_tns_ps 0.0 hold_wns_ps -0.0 hold_tns_ps 0.0\n' \
+	  > $(TARGETS_BUILD)/negative/slack_hold.txt
+	printf 'FIGURES final hold_wns_ps 5.6 hold_tns_ps 0.0\n' > $(TARGETS_BUILD)/negative/slack_missing.txt
+	$(call expect_failure,$(call SLACK_CHECK,$(TARGETS_BUILD)/negative/slack_hold.txt),gives hold_wns_ps -0.0)
+	$(call expect_failure,$(call SLACK_CHECK,$(TARGETS_BUILD)/negative/slack_missing.txt),No setup_wns_ps in)

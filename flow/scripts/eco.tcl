@@ -430,17 +430,7 @@ if { $markers > 0 } {
 }
 
 # Negative slack stops the build
+source $::env(PROJECT_DIR)/flow/scripts/slack_check.tcl
 foreach { stage sdc } $modes {
-  set file [open $reports/${stage}_figures.txt]
-  set figures [read $file]
-  close $file
-  foreach key {setup_wns_ps hold_wns_ps} {
-    if { ![regexp "$key (\\S+)" $figures -> slack] || ![string is double -strict $slack] } {
-      error "No $key in $reports/${stage}_figures.txt"
-    }
-    # A slack printed as -0.0 is a miss of under 0.05 ps.
-    if { [string match -* $slack] } {
-      error "$stage ends with $key $slack"
-    }
-  }
+  check_stage_slack $reports/${stage}_figures.txt
 }

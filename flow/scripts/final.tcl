@@ -162,16 +162,10 @@ foreach swap $swap_list {
   puts $file $swap
 }
 close $file
-if { $swaps > 0 } {
-  report_stage final
-}
 
 # Negative slack stops the build
-# The swaps above are applied by final_swaps.tcl, so these figures include them.
-set setup_slack [sta::worst_slack_scene [sta::find_scene $slow] max]
-set hold_slack [sta::worst_slack_scene [sta::find_scene $fast] min]
-puts [format "Final slack: setup %.3f ps at %s, hold %.3f ps at %s" [expr { 1e12 * $setup_slack }] $slow \
-  [expr { 1e12 * $hold_slack }] $fast]
-if { $setup_slack < 0 || $hold_slack < 0 } {
-  error "The final stage ends with negative slack"
-}
+# The swaps above are applied by final_swaps.tcl, so the last figures include
+# them.
+report_stage final
+source $::env(PROJECT_DIR)/flow/scripts/slack_check.tcl
+check_stage_slack $::env(BUILD_DIR)/reports/final_figures.txt
