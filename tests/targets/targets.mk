@@ -28,7 +28,7 @@ check-targets:
 check-targets-negative:
 	$(MAKE) -k slvt-share-negative flat-utilization-negative idle-power-negative clock-slew-negative \
 	  flat-timing-negative forwarded-clock-negative pll-layout-negative cell-classes-negative \
-  check-slack-negative
+	  check-slack-negative
 
 # Negative runs
 # A negative run passes only when its check fails on the broken input for
