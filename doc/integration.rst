@@ -741,7 +741,8 @@ placement view has replaced.
    * - SDC
      - ``LEVEL.sdc``, ``LEVEL_shift.sdc``
      - functional, shift
-     - the block's own constraints, one file a mode
+     - the block's own constraints, one file a mode, written by OpenSTA's
+       ``write_sdc`` from the final database and SPEF
    * - manifest
      - ``manifest.tsv``
      -
@@ -754,17 +755,25 @@ figures. The memories have typical views only, used at every corner with a
 10% derate, and the PLL's views carry the same derate, so any figure that
 rests on them is an estimate.
 
-Both SDC files of each level source ``/opt/signoff/sdc.tcl``, the sign-off
-tool's script that finds the mean-arrival reference of the port budgets
-(``at_mean_arrival``). A chip flow must provide that file or replace those
-lines with its own reference.
+The project's SDC files find the reference of each port budget with the
+sign-off tool's ``at_mean_arrival``, the register clock pin nearest the mean
+arrival at every corner. The hand-off SDC files need no such script. They
+are written by ``flow/scripts/handoff_sdc.tcl`` with SS, TT and FF loaded,
+so every port delay names its reference pin (``-reference_pin``), and they
+source nothing. Derates on the memories and the PLL are written by cell
+name (``*/pll800``), so they hold with any one corner's libraries loaded.
 
 Read-back check
 ~~~~~~~~~~~~~~~
 
 ``make check-views`` reads every view of the folder back with OpenROAD and
-KLayout. Its negative run (``make check-views-negative``) removes the pin
-``ll_valid`` from the top's LEF and must fail on it. On the hand-off of
+KLayout, and each SDC file alone in sta with the hand-off netlist, SPEF and
+Liberty. At the top, the worst setup and hold slacks at SS and FF with the
+hand-off SDC must lie within 1 ps of those with the project's SDC, in both
+modes. Its negative runs (``make check-views-negative``) must each fail on
+one broken view of the top: the pin ``ll_valid`` removed from the LEF, a
+partition pin renamed in the functional SDC, and the port delay on a worst
+path moved by 5 ps. On the hand-off of
 route-6 the check passed in ``make signoff`` (manifest, GDS and six
 sessions without a fault), and its negative run failed as required. On
 route-4's hand-off the negative run was seen to fail at the LEF, at the
@@ -794,6 +803,12 @@ interface and at the Liberty of all three corners.
    * - SDC
      - both modes read on the linked netlist, every name and query matched
      - top 5 clocks (func) and 4 (shift), partition 1
+   * - SDC alone
+     - both modes read in sta with only the hand-off views, every name
+       matched, and at the top the worst slacks within 1 ps of the
+       project's SDC
+     - every name matched; slacks within 0.036 ps (func, SS setup +73.3
+       ps) and equal in shift
    * - LEF
      - class BLOCK, every port a pin of its direction on the outline, on a
        layer of M1 to M7 that runs across its edge, the supply pins on their
@@ -821,10 +836,10 @@ Known limits
 - Two clean builds with the same inputs up to routing gave different trees
   and routes (route-6); each met every target, and a chip team that rebuilds the block
   must sign its own build off.
-- No hand-off view has been tried in a chip-level run. The SDC files need
-  the sign-off tool's ``sdc.tcl`` or a reference of the chip flow's own, and
-  no integration tool has been tried on the M9 supply pins under the M9
-  obstruction.
+- No hand-off view has been tried in a chip-level run, and no integration
+  tool has been tried on the M9 supply pins under the M9 obstruction. The
+  SDC files name register clock pins of the final netlist as port delay
+  references, so they hold only for that netlist.
 - The top's final stage starts from the routed ECO stage, which routes
   only the nets that it touched; the partition's final stage mends setup
   and hold by threshold swaps only.

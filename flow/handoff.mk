@@ -33,13 +33,30 @@ $(HANDOFF)/$(1).spef: $(BUILD)/$(1)/final.odb
 	@mkdir -p $$(@D)
 	install -m 644 $(BUILD)/$(1)/final.spef $$@
 
-$(HANDOFF)/$(1).sdc: $(SDC_$(1))
-	@mkdir -p $$(@D)
-	install -m 644 $$< $$@
+$(BUILD)/$(1)/stamps/handoff_sdc_func.sha: STAMP_INPUTS = $(call VIEWS,$(1)) flow/scripts/handoff_sdc.tcl \
+  $(SIGNOFF_SDC) $(SDC_$(1))
+$(BUILD)/$(1)/stamps/handoff_sdc_shift.sha: STAMP_INPUTS = $(call VIEWS,$(1)) flow/scripts/handoff_sdc.tcl \
+  $(SIGNOFF_SDC) $(SHIFT_SDC_$(1))
 
-$(HANDOFF)/$(1)_shift.sdc: $(SHIFT_SDC_$(1))
-	@mkdir -p $$(@D)
-	install -m 644 $$< $$@
+$(HANDOFF)/$(1).sdc: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/stamps/handoff_sdc_func.sha
+	$$(call handoff_sdc,$(1),$(SDC_$(1)),func)
+
+$(HANDOFF)/$(1)_shift.sdc: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/stamps/handoff_sdc_shift.sha
+	$$(call handoff_sdc,$(1),$(SHIFT_SDC_$(1)),shift)
+endef
+
+# Constraints of one level and mode, with every port delay resolved to its
+# reference pin, so that they stand without the sign-off tool's script. The
+# three corners are loaded, as in the flow, since the reference is the
+# register nearest the mean arrival at every corner.
+SIGNOFF_SDC := /opt/signoff/sdc.tcl
+
+define handoff_sdc
+	@mkdir -p $(@D) $(BUILD)/$(1)/logs
+	LEVEL=$(1) BUILD_DIR=$(PROJECT_DIR)/$(BUILD)/$(1) CORNERS="$(HANDOFF_CORNERS)" \
+	SDC_FILE=$(PROJECT_DIR)/$(2) HANDOFF_SDC=$(PROJECT_DIR)/$@ \
+	  /usr/bin/time -f "ELAPSED handoff_sdc $(3) %e s, %M kB" \
+	  $(OPENROAD) $(PROJECT_DIR)/flow/scripts/handoff_sdc.tcl 2>&1 | tee $(BUILD)/$(1)/logs/handoff_sdc_$(3).log
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
@@ -68,6 +85,8 @@ HANDOFF_TOP_INPUTS := $(BUILD)/hiiumaa/final.odb $(ABSTRACT)/spray_core_ff_laten
 $(HANDOFF)/hiiumaa.lef: export HANDOFF_DIR = $(PROJECT_DIR)/$(HANDOFF)
 $(HANDOFF)/hiiumaa_%.lib: export HANDOFF_DIR = $(PROJECT_DIR)/$(HANDOFF)
 
+$(HANDOFF)/hiiumaa.sdc $(HANDOFF)/hiiumaa_shift.sdc: $(ABSTRACT)/spray_core_ff_latency.txt
+
 $(HANDOFF)/hiiumaa.lef $(HANDOFF)/hiiumaa_ss.lib &: $(HANDOFF_TOP_INPUTS)
 	$(call openroad_stage,hiiumaa,handoff_views,ss,handoff_views_ss)
 
@@ -88,14 +107,26 @@ $(HANDOFF)/manifest.tsv: $(HANDOFF_FILES) FORCE
 	@echo "Hand-off of run $(RUN) (commit $(COMMIT)) in $(HANDOFF)"
 
 # Read-back check of the hand-off views
-# It reads the folder as it stands and never builds it. The negative run
-# removes one pin from the top's LEF and must fail on it.
+# It reads the folder as it stands and never builds it. The negative runs
+# each break one view of the top and must fail on it: a pin removed from the
+# LEF, a partition pin renamed in the SDC, and the port delay on a worst
+# path moved by 5 ps.
 VIEWS_CHECK_ENV = PROJECT_DIR=$(PROJECT_DIR) FLOW_HOME=$(FLOW_HOME) HANDOFF_DIR=$(HANDOFF) \
   OUT_DIR=$(BUILD)/check-views
 
-.PHONY: check-views check-views-negative
+.PHONY: check-views check-views-negative check-views-negative-lef check-views-negative-sdc-name \
+  check-views-negative-sdc-delay
 check-views:
 	$(VIEWS_CHECK_ENV) bash tests/views/check_views.sh
 
 check-views-negative:
+	$(MAKE) -k check-views-negative-lef check-views-negative-sdc-name check-views-negative-sdc-delay
+
+check-views-negative-lef:
 	$(call expect_failure,$(VIEWS_CHECK_ENV) bash tests/views/check_views.sh --broken,^FAIL check-views hiiumaa interface: ll_valid of the interface specification has no pin)
+
+check-views-negative-sdc-name:
+	$(call expect_failure,$(VIEWS_CHECK_ENV) VIEWS_BREAK=sdc-name bash tests/views/check_views.sh --broken,^FAIL check-views hiiumaa alone func: .* names an object that the netlist lacks: .*u_spray/chk_data.221.*not found)
+
+check-views-negative-sdc-delay:
+	$(call expect_failure,$(VIEWS_CHECK_ENV) VIEWS_BREAK=sdc-delay bash tests/views/check_views.sh --broken,^FAIL check-views hiiumaa timing func (ss|ff) (setup|hold): hand-off SDC .* ps apart \(limit 1 ps\))

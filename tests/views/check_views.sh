@@ -4,23 +4,104 @@
 check=check-views
 source "$(dirname "$0")/../targets/common.sh" "$@"
 
-for tool in openroad klayout sha256sum perl; do
+for tool in openroad sta klayout sha256sum perl; do
   command -v $tool > /dev/null || fail "$tool not found"
 done
 handoff=${HANDOFF_DIR:-build/handoff}
 [ -d "$handoff" ] || fail "no hand-off folder $handoff"
-mkdir -p $out
 
 levels=(hiiumaa spray_core)
 modes=(func shift)
 read_gds=1
+openroad_sessions=1
+sta_sessions=1
 session_timeout=${SESSION_TIMEOUT:-1200}
+slack_limit_ps=1
 
-# Broken copy
-# The top's LEF loses the pin ll_valid and the manifest takes its new
-# checksum, so that the pin is the only fault. Only the sessions that read
-# the top's LEF run.
-if [ $variant = broken ]; then
+# Hand-off copy with one view replaced, whose checksum the manifest takes
+broken_copy() {
+  local file=$1
+  local source=$2
+  broken=$out/handoff
+  rm -rf $broken
+  mkdir -p $broken
+  for view in "$handoff"/*; do
+    ln -s "$(realpath "$view")" $broken/
+  done
+  rm $broken/$file $broken/manifest.tsv
+  cp $source $broken/$file
+  local sum
+  sum=$(sha256sum $broken/$file | cut -d' ' -f1)
+  awk -F'\t' -v OFS='\t' -v file=$file -v sum=$sum '$1 == file { $8 = sum } { print }' \
+    "$handoff/manifest.tsv" > $broken/manifest.tsv
+}
+
+# sta sessions on one SDC, run and judged apart so that two can run at once
+run_sta() {
+  local name=$1
+  local level=$2
+  local mode=$3
+  local sdc=$4
+  env LEVEL=$level STAGE=sdc MODE=$mode SDC_FILE=$sdc HANDOFF_DIR=$handoff OUT=$out PROJECT_DIR=$PROJECT_DIR \
+    FLOW_HOME=$FLOW_HOME timeout $session_timeout sta -no_init -no_splash -threads 4 -exit tests/views/check_views.tcl \
+    > $out/$name.log 2>&1
+  echo $? > $out/$name.status
+}
+
+# Worst slack of a top session: corner, kind and start and end points
+slack_line() {
+  grep -E "^REPORT $check hiiumaa slack $2 $3 $4: -?[0-9]+\.[0-9]+ ps from \S+ to \S+$" $out/$1.log | head -1
+}
+
+variant_break=${VIEWS_BREAK:-lef}
+[[ $variant_break =~ ^(lef|sdc-name|sdc-delay)$ ]] || fail "unknown VIEWS_BREAK $variant_break, expected lef, sdc-name or sdc-delay"
+[ $variant = broken ] && [ $variant_break != lef ] && out=$out-$variant_break
+mkdir -p $out
+rm -f $out/*.status
+
+# Broken copies
+# Each replaces one view of the top and runs only the sessions that read it.
+# With lef, the top's LEF loses the pin ll_valid. With sdc-name, the top's
+# functional SDC names a partition pin that does not exist. With sdc-delay,
+# the port delay on the worst path of the project's SDC moves by 5 ps.
+if [ $variant = broken ] && [ $variant_break = sdc-name ]; then
+  sdc=$out/hiiumaa.sdc
+  sed 's/^\(set_case_analysis 0 \[get_pins {u_spray\/chk_data\)\[121\]}\]$/\1[221]}]/' "$handoff/hiiumaa.sdc" > $sdc
+  grep -q 'u_spray/chk_data\[221\]' $sdc || fail "no case analysis on u_spray/chk_data[121] in $handoff/hiiumaa.sdc to rename"
+  broken_copy hiiumaa.sdc $sdc
+  echo "$check: u_spray/chk_data[121] renamed to u_spray/chk_data[221] in $broken/hiiumaa.sdc"
+  handoff=$broken
+  levels=(hiiumaa)
+  modes=(func)
+  read_gds=0
+  openroad_sessions=0
+elif [ $variant = broken ] && [ $variant_break = sdc-delay ]; then
+  run_sta hiiumaa_sdc_func_project hiiumaa func $PROJECT_DIR/constraints/hiiumaa.sdc
+  [ "$(cat $out/hiiumaa_sdc_func_project.status)" = 0 ] || fail "the project SDC session failed (log $out/hiiumaa_sdc_func_project.log)"
+  moved=
+  for corner in ss ff; do
+    for kind in setup hold; do
+      read -r start end <<< "$(slack_line hiiumaa_sdc_func_project func $corner $kind | sed -E 's/.* from (\S+) to (\S+)$/\1 \2/')"
+      side=max
+      [ $kind = hold ] && side=min
+      for port in $start $end; do
+        [ -z "$moved" ] || break
+        pattern="^set_(input|output)_delay \S+ -clock \[get_clocks \{\S+\}\] -$side .*\[get_ports \{\Q$port\E\}\]$"
+        [ "$(perl -ne "print if /$pattern/" "$handoff/hiiumaa.sdc" | wc -l)" = 1 ] || continue
+        perl -pe "s/^(set_\w+_delay )(\S+)/\$1 . sprintf('%.4f', \$2 + 5)/e if /$pattern/" "$handoff/hiiumaa.sdc" > $out/hiiumaa.sdc
+        moved="$side delay of $port, on the worst $kind path at $corner,"
+      done
+    done
+  done
+  [ -n "$moved" ] || fail "no worst path of the top starts or ends at a port with one delay of its side"
+  broken_copy hiiumaa.sdc $out/hiiumaa.sdc
+  echo "$check: the $moved moved by 5 ps in $broken/hiiumaa.sdc"
+  handoff=$broken
+  levels=(hiiumaa)
+  modes=(func)
+  read_gds=0
+  openroad_sessions=0
+elif [ $variant = broken ]; then
   grep -q '^  PIN ll_valid$' "$handoff/hiiumaa.lef" || fail "$handoff/hiiumaa.lef has no pin ll_valid to remove"
   broken=$out/handoff
   rm -rf $broken
@@ -39,6 +120,7 @@ if [ $variant = broken ]; then
   levels=(hiiumaa)
   modes=(func)
   read_gds=0
+  sta_sessions=0
 fi
 
 failures=0
@@ -173,15 +255,95 @@ session() {
   done
 }
 
-for level in "${levels[@]}"; do
-  rm -f $out/${level}_ports.txt
-  for mode in "${modes[@]}"; do
-    session ${level}_netlist_$mode $level "link $mode,spef $mode,sdc $mode" LEVEL=$level STAGE=netlist MODE=$mode
+if [ $openroad_sessions = 1 ]; then
+  for level in "${levels[@]}"; do
+    rm -f $out/${level}_ports.txt
+    for mode in "${modes[@]}"; do
+      session ${level}_netlist_$mode $level "link $mode,spef $mode,sdc $mode" LEVEL=$level STAGE=netlist MODE=$mode
+    done
+    parts=lef,liberty
+    [ $level = hiiumaa ] && parts=lef,interface,liberty
+    session ${level}_views $level $parts LEVEL=$level STAGE=views
   done
-  parts=lef,liberty
-  [ $level = hiiumaa ] && parts=lef,interface,liberty
-  session ${level}_views $level $parts LEVEL=$level STAGE=views
-done
+fi
+
+# sta sessions
+# Each hand-off SDC is read alone in sta with the hand-off netlist, SPEF and
+# Liberty. At the top, the worst setup and hold slacks at SS and FF must lie
+# within $slack_limit_ps ps of those that the project's SDC gives, which
+# finds its reference pins in the same way.
+judge_sta() {
+  local name=$1
+  local level=$2
+  local part=$3
+  local log=$out/$name.log
+  local status
+  status=$(cat $out/$name.status 2>/dev/null || echo none)
+  sessions=$((sessions + 1))
+  local verdicts
+  verdicts=$(grep -E "^(PASS|FAIL|REPORT) $check" $log 2>/dev/null)
+  if [ -n "$verdicts" ]; then
+    while IFS= read -r line; do
+      verdict "$line"
+    done <<< "$verdicts"
+  fi
+  if [ "$status" = 124 ]; then
+    verdict "FAIL $check $name: sta did not finish within $session_timeout s (log $log)"
+  elif ! grep -qE "^(PASS|FAIL) $check $level $part:" <<< "$verdicts"; then
+    verdict "FAIL $check $name: no verdict on $part (log $log)"
+  elif [ "$status" != 0 ] && ! grep -q "^FAIL" <<< "$verdicts"; then
+    verdict "FAIL $check $name: sta exited with $status (log $log)"
+  fi
+}
+
+compare_slacks() {
+  local mode=$1
+  local corner kind alone project
+  for corner in ss ff; do
+    for kind in setup hold; do
+      alone=$(slack_line hiiumaa_sdc_$mode $mode $corner $kind | sed -E 's/.*: (-?[0-9.]+) ps from .*/\1/')
+      project=$(slack_line hiiumaa_sdc_${mode}_project $mode $corner $kind | sed -E 's/.*: (-?[0-9.]+) ps from .*/\1/')
+      if [ -z "$alone" ] || [ -z "$project" ]; then
+        verdict "FAIL $check hiiumaa timing $mode $corner $kind: a worst slack is missing (hand-off SDC\
+ '${alone:-none}', project SDC '${project:-none}')"
+        continue
+      fi
+      line=$(awk -v a=$alone -v p=$project -v limit=$slack_limit_ps -v label="$check hiiumaa timing $mode $corner $kind" \
+        'BEGIN { d = a - p; if (d < 0) d = -d; result = (d > limit) ? "FAIL" : "PASS"
+                 printf "%s %s: hand-off SDC %.3f ps, project SDC %.3f ps, %.3f ps apart (limit %g ps)\n", result, label, a, p, d, limit }')
+      if [[ $line =~ ^(PASS|FAIL)\  ]]; then
+        verdict "$line"
+      else
+        verdict "FAIL $check hiiumaa timing $mode $corner $kind: slacks $alone and $project ps not compared"
+      fi
+    done
+  done
+}
+
+if [ $sta_sessions = 1 ]; then
+  for level in "${levels[@]}"; do
+    for mode in "${modes[@]}"; do
+      sdc=$handoff/$level.sdc
+      project=$PROJECT_DIR/constraints/$level.sdc
+      if [ $mode = shift ]; then
+        sdc=$handoff/${level}_shift.sdc
+        project=$PROJECT_DIR/constraints/${level}_shift.sdc
+      fi
+      if [ $level = hiiumaa ]; then
+        run_sta hiiumaa_sdc_$mode hiiumaa $mode $sdc &
+        [ -e $out/hiiumaa_sdc_${mode}_project.status ] ||
+          run_sta hiiumaa_sdc_${mode}_project hiiumaa $mode $project
+        wait
+        judge_sta hiiumaa_sdc_$mode hiiumaa "alone $mode"
+        judge_sta hiiumaa_sdc_${mode}_project hiiumaa "alone $mode"
+        compare_slacks $mode
+      else
+        run_sta ${level}_sdc_$mode $level $mode $sdc
+        judge_sta ${level}_sdc_$mode $level "alone $mode"
+      fi
+    done
+  done
+fi
 
 if [ $failures -gt 0 ]; then
   echo "FAIL $check: $failures faults in the manifest, GDS and $sessions sessions"

@@ -90,6 +90,93 @@ set supplies(spray_core) {VDD POWER M7 VSS GROUND M7}
 set blocked_layers(hiiumaa) {M1 M2 M3 M4 M5 M6 M7 M8 M9}
 set blocked_layers(spray_core) {M1 M2 M3 M4 M5 M6 M7}
 
+# Constraints alone, in sta
+# The session reads the hand-off netlist, SPEF and Liberty and one SDC
+# (SDC_FILE, the hand-off's or the project's), so that the hand-off SDC is
+# seen as chip integration sees it. At the top it reports the worst slacks,
+# which the shell compares between the two SDCs. All three corners are
+# loaded, as in the writer, since the project SDC picks its reference pins
+# from them.
+if { $stage == "sdc" } {
+  set mode $::env(MODE)
+  set sdc $::env(SDC_FILE)
+  set part "alone $mode"
+  set netlist $handoff/$level.v
+  set spef $handoff/$level.spef
+  foreach path [concat [kit_libs ss] [kit_libs ff] [list $netlist $spef $sdc]] {
+    if { ![file readable $path] } {
+      fault $part "cannot read $path"
+      exit 1
+    }
+  }
+  suppress_msg 1212
+
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [kit_libs $corner] {
+      read_liberty -corner $corner $lib
+    }
+  }
+  read_verilog $netlist
+  if { ![link_design $level] } {
+    fault $part "$netlist does not link"
+    exit 1
+  }
+  read_spef $spef
+
+  # sta's warning on a name that matches nothing reads the calling command
+  # as a list, so the wrapped query is called as one.
+  set ::empty_queries {}
+  foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells get_lib_pins} {
+    rename $command ::views_$command
+    proc $command { args } [format {
+      set found [uplevel 1 [linsert $args 0 ::views_%1$s]]
+      if { [llength $found] == 0 && "-quiet" ni $args } {
+        lappend ::empty_queries "%1$s $args"
+      }
+      return $found
+    } $command]
+  }
+  set ::clock_tree_built 1
+  sta::redirect_string_begin
+  set status [catch { read_sdc $sdc } message]
+  set log [sta::redirect_string_end]
+  puts -nonewline $log
+  if { $status } {
+    fault $part "$sdc fails: $message"
+    exit 1
+  }
+  set unmatched [regexp -all -inline -line {^Warning \d+: .*(?:not found|no valid objects).*$} $log]
+  foreach line $unmatched {
+    fault $part "$sdc names an object that the netlist lacks: $line"
+  }
+  foreach query $::empty_queries {
+    fault $part "$sdc has a query that matches nothing: $query"
+  }
+  if { [llength $unmatched] == 0 && [llength $::empty_queries] == 0 } {
+    passed $part "$sdc read in sta with the hand-off netlist, SPEF and Liberty, [llength [all_clocks]] clocks, every name matched"
+  }
+
+  # Worst slacks at the slow and fast corners
+  if { $level == "hiiumaa" } {
+    foreach corner {ss ff} {
+      foreach side {max min} {
+        set kind [expr { $side == "max" ? "setup" : "hold" }]
+        set paths [find_timing_paths -path_delay $side -scenes $corner -sort_by_slack -group_path_count 1]
+        if { [llength $paths] == 0 } {
+          fault "timing $mode" "no constrained $kind path at $corner with $sdc"
+          continue
+        }
+        set path [lindex $paths 0]
+        puts [format "REPORT %s %s slack %s %s %s: %.3f ps from %s to %s" $check $level $mode $corner $kind \
+          [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+          [get_full_name [get_property $path endpoint]]]
+      }
+    }
+  }
+  exit [expr { $failures > 0 }]
+}
+
 if { $stage == "netlist" } {
   set mode $::env(MODE)
   set netlist $handoff/$level.v

@@ -141,7 +141,7 @@ models.
 | `make route-all` | clock tree, routing, final database and GDS of both levels, and the partition's routed views |
 | `make signoff` | both levels to GDS, `signoff run` at the partition and the top, the own target checks, scan shift simulation, floorplan checks, four-state check, formal proofs, cell counts, and the hand-off views with their read-back check; `SIGNOFF_FLAGS=--record` or `--release` pass on to the sign-off runs |
 | `make check-targets` | own checks of the targets that `signoff` does not measure (SLVT share, flat utilization, idle power, clock-tree slew, flat timing, forwarded clocks, the PLL's surroundings); `make check-targets-negative` runs each on a broken input |
-| `make handoff`, `make check-views` | hand-off views of both levels with their manifest, and their read-back check (`check-views-negative` on a broken LEF) |
+| `make handoff`, `make check-views` | hand-off views of both levels with their manifest, and their read-back check, in which each SDC is also read alone in sta and at the top timed against the project's SDC (`check-views-negative` on a broken LEF and two broken SDC files) |
 | `make cell-classes` | standard cells of both levels by class, placed and routed |
 | `make check-scan-LEVEL` | scan shift simulation of a stitched level, and its broken-copy run |
 | `make check-floorplan-LEVEL` | floorplan and scan targets of a placed level |
