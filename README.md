@@ -9,13 +9,13 @@ hardened partition `spray_core`, with 20 SRAMs and the PLL.
 
 ![Routed top level, run route-6](runs/images/route6_hiiumaa.png)
 
-**Both levels are signed off.** In run route-6 one `make signoff` from a
-fresh clone with an empty build folder and an empty home gave SIGNOFF PASS
-at the partition (26 checks) and at the top (28 checks), and every own
-check of the project passed. The build is a clone of 1eb1be0; its sign-off
-runs read the pending list of bbb02af, which was pulled in while the build
-ran and differs from 1eb1be0 only in that list and this file. The pending
-list is now empty. See `runs/route-6.rst`.
+**Status.** Release 1.0 rests on one build (route-6 build B), which gave
+SIGNOFF PASS at both levels. A clean `make signoff` of release 1.0's commit
+(898c8ef) did not: the partition came out other than build B's and missed
+hold by 1.5 ps at FF, and the top's clock tree stage stopped with ODB-1200
+(`runs/release-1.0.rst`). Route-7 fixes both at their cause and makes the
+flow repeat from any clean checkout (`runs/route-7.rst`). The figures below
+are still route-6's until route-7's two clean builds have signed off.
 
 ## Targets and results
 
