@@ -14,20 +14,20 @@ hiiumaa,bench_single_acks_per_kcycle,987
 hiiumaa,bench_single_chunks_per_kcycle,988
 hiiumaa,bench_single_completions_per_kcycle,987
 hiiumaa,bench_stalled_commands,12
-hiiumaa,cell_area_um2,7530.25
+hiiumaa,cell_area_um2,7517.04
 hiiumaa,core_area_um2,35154.4
 hiiumaa,die_area_um2,36840
 hiiumaa,die_aspect_ratio,1.6
 hiiumaa,excepted_endpoints,845
 hiiumaa,exceptions,28
-hiiumaa,hold_slack_ns,0.003225
+hiiumaa,hold_slack_ns,0.002737
 hiiumaa,max_delays_ns,1.25
 hiiumaa,period_ns,10
-hiiumaa,power_mw,74.3914
-hiiumaa,setup_slack_ns,0.071952
+hiiumaa,power_mw,74.4337
+hiiumaa,setup_slack_ns,0.056833
 hiiumaa,synth_cells,33514
 hiiumaa,timed_endpoints,40618
-hiiumaa,wire_length_um,383744
+hiiumaa,wire_length_um,382713
 spray_core,bench_acks_per_kcycle,984
 spray_core,bench_aging_return_edges,4791
 spray_core,bench_aging_steps_to_return,5
@@ -43,16 +43,16 @@ spray_core,bench_single_acks_per_kcycle,987
 spray_core,bench_single_chunks_per_kcycle,988
 spray_core,bench_single_completions_per_kcycle,987
 spray_core,bench_stalled_commands,12
-spray_core,cell_area_um2,3902.77
+spray_core,cell_area_um2,3902.4
 spray_core,core_area_um2,9949.98
 spray_core,die_area_um2,10410.1
 spray_core,excepted_endpoints,204
 spray_core,exceptions,11
-spray_core,hold_slack_ns,0.002829
+spray_core,hold_slack_ns,0.005222
 spray_core,max_delays_ns,1.25
 spray_core,period_ns,1.25
-spray_core,power_mw,19.9287
-spray_core,setup_slack_ns,0.046453
+spray_core,power_mw,19.951
+spray_core,setup_slack_ns,0.041442
 spray_core,synth_cells,22963
 spray_core,timed_endpoints,19787
-spray_core,wire_length_um,151673
+spray_core,wire_length_um,151373
