@@ -6,15 +6,14 @@ Hiiumaa-ASE reaches the chip as one hard block, ``hiiumaa``, of 242.784 x
 SRAMs and its own PLL, and it runs at 800 MHz from that PLL. Signals are
 routed on M1 to M7, and the block's supply grid on M8 and M9 takes the
 flip-chip bumps directly. What is seen at the ports and registers is given in
-the interface specification. The block is signed off in run route-6 (a
-clean build of 1eb1be0), which gives the figures of the PLL's surroundings,
-the forwarded clocks, the timing views, the hand-off check and the known
-limits. Route-6 has the same floorplan, placement and grid as route-5 and
-differs from the clock tree on, so the pin positions, the drop and the power
-breakdown are those of route-5 (built at 2eb6571, sign-off repeated at
-8d17d2a, which changes only the memories' power in the sign-off
-configuration). Route-6 reads the same drop (1.34% ``VDD``, 1.67% ``VSS``,
-0.02% ``VDDPLL``) and 74.4 mW at the top.
+the interface specification. Release 1.0.1 is built in run route-7, two clean
+builds of cd61685 whose eighteen hand-off views are byte-identical. The
+figures below are route-7's wherever no other run is named. The power
+breakdown by sign-off configuration and the earlier drop figures come from
+route-5 (built at 2eb6571, sign-off repeated at 8d17d2a, which changes only
+the memories' power in the sign-off configuration). Both levels pass sign-off in route-7,
+but flat timing misses hold at SS, so the design is not yet signed off (see
+Known limits).
 
 Outline
 -------
@@ -140,7 +139,7 @@ same name. ``ref_clk`` stands directly below the PLL's reference pin. The
 floorplan places ``core_clk_east`` on the east edge between ``ll_data[0]``
 and ``chk_valid``, 0.144 um from each, so that no pin of the interfaces that
 it times lies more than 40 um from it. The positions in the table are those
-of route-5's LEF.
+of route-7's LEF.
 
 Power
 -----
@@ -209,11 +208,13 @@ margin.
 The requirement assumes 1.2 mW for each SRAM, and the Liberty views give
 1.6 to 4.4 mW a bank on this workload, so the configuration at 8d17d2a adds
 nothing. Its run reads 74.4 mW at the top, the partition's 19.9 mW
-included, 24.0 mW less than the first. Our own check gives 74.39 mW for the standard
-cells, memories and PLL on the same window. The breakdown and the idle
-measurement are given in the power document (Hiiumaa-ASE power, sections
-Results and Sign-off's figure). Idle standard-cell power is 14.2% of full
-load (``make idle-power``, route-5).
+included, 24.0 mW less than the first, and route-5's own check gave
+74.39 mW for the standard cells, memories and PLL on the same window.
+Route-7 reads 74.4 mW at the top, the partition's 20.0 mW included, and our
+own check gives 74.40 mW. The breakdown and the idle measurement are given
+in the power document (Hiiumaa-ASE power, sections Results and Sign-off's
+figure). Idle standard-cell power is 14.3% of full load in route-7
+(``make idle-power``).
 
 Static drop
 ~~~~~~~~~~~
@@ -236,20 +237,25 @@ M8 supply bars, six in all.
    * - Net
      - Route-5, first run
      - Route-5, sign-off at 8d17d2a
+     - Route-7
    * - ``VDD``
      - 1.70% (11.9 mV), at bitmap bank 0
      - 1.34% (9.4 mV)
+     - 1.34% (9.36 mV), at bitmap bank 0
    * - ``VSS``
      - 2.12% (14.8 mV), at bitmap bank 0
      - 1.67% (11.7 mV)
+     - 1.67% (11.7 mV), at bitmap bank 0
    * - ``VDDPLL``
      - 0.025% (0.17 mV), at the PLL
      - 0.02% (0.17 mV)
+     - 0.025% (0.173 mV), at the PLL
 
 The first run counted each memory at its Liberty power plus 1.2 mW, and
 ``VSS`` missed the top's share by 0.12%. The run at 8d17d2a counts the
 memories at their Liberty power alone, and every net passes. The
-partition then reads 0.18% (``VDD``) and 0.22% (``VSS``).
+partition then reads 0.18% (``VDD``) and 0.22% (``VSS``). Route-7, with the
+same configuration, reads 0.19% and 0.23% in the partition.
 
 Route-4, fed from bumps north of the PLL's keep-out, read 22% on
 ``VDDPLL``, and the new grid read 44% with those feed points. The drop
@@ -293,14 +299,14 @@ design in these places:
      - the PLL's LEF
 
 The PLL layout check (``tests/views/check_pll_layout.tcl``) measures the
-PLL's surroundings in the final top database. On route-6 it gives:
+PLL's surroundings in the final top database. On route-7 it gives:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Limit
-     - Route-6
+     - Route-7
    * - centre, from the die's centre line
      - 0.12 um (half the 0.24 um placement step)
      - 0.072 um west, on the core's south edge
@@ -315,7 +321,7 @@ PLL's surroundings in the final top database. On route-6 it gives:
      - 6.132 um
    * - signal shapes over the PLL
      - M6 and M7 only
-     - two nets on M6 and M7, besides M5 stubs onto the PLL's own ten pins
+     - one net on M6, besides M5 stubs onto the PLL's own ten pins
    * - ``VDDPLL`` pins and loads
      - two M9 pins, the PLL alone
      - two M9 straps, the PLL alone
@@ -337,7 +343,7 @@ register port and at the clock: a bring-up with a multiplier of 10 gives a
 core period of a tenth of the reference within 2 ps, a write of 12 outside
 reset is ignored (read back and period), and a core reset returns 8 and
 ignores writes. It passes on the RTL and on the synthesized and final
-netlists in the route-5 sign-off, at both levels. No check watches the PLL's
+netlists in the route-7 sign-off, at both levels. No check watches the PLL's
 ``div`` pins against its ``rst`` directly, and the model samples ``div``
 only as ``rst`` falls, so a divider change while the PLL runs would not be
 seen in the model's clock. That the divider has settled before the reset
@@ -383,8 +389,8 @@ Clocks
      - both
      - clocks for the host queues and the transport pipeline
 
-All clocks are asynchronous to each other. In route-6 the mean ``core_clk``
-arrival at the top's registers is 641.3, 490.5 and 404.9 ps at SS, TT and FF.
+All clocks are asynchronous to each other. In route-7 the mean ``core_clk``
+arrival at the top's registers is 644.2, 493.0 and 406.9 ps at SS, TT and FF.
 
 Forwarded clocks
 ~~~~~~~~~~~~~~~~
@@ -407,7 +413,7 @@ clock's own interfaces, the partition's included, at SS and FF, and
 requires the offset within 62.5 ps (5% of the period). The interface
 specification quotes the second.
 
-.. list-table:: Forwarded clock offsets, route-6
+.. list-table:: Forwarded clock offsets, route-7
    :header-rows: 1
 
    * - Clock
@@ -417,34 +423,34 @@ specification quotes the second.
      - Offset from the port registers (ps)
    * - ``core_clk_north``
      - SS
-     - 617.8
-     - -23.5
-     - -4.3
+     - 618.2
+     - -26.0
+     - -5.3
    * - ``core_clk_north``
      - TT
-     - 470.2
-     - -20.4
+     - 470.6
+     - -22.4
      - not checked
    * - ``core_clk_north``
      - FF
-     - 384.5
-     - -20.4
-     - -16.5
+     - 384.8
+     - -22.2
+     - -17.4
    * - ``core_clk_east``
      - SS
-     - 593.7
-     - -47.6
-     - -39.4
+     - 594.4
+     - -49.8
+     - -37.9
    * - ``core_clk_east``
      - TT
-     - 458.2
-     - -32.4
+     - 458.7
+     - -34.2
      - not checked
    * - ``core_clk_east``
      - FF
-     - 380.4
-     - -24.5
-     - -31.6
+     - 380.8
+     - -26.1
+     - -31.3
 
 ``core_clk_north`` serves 245 port registers (46 at the top, 199 in the
 partition) and ``core_clk_east`` 228, all in the partition. In route-4 the
@@ -495,9 +501,9 @@ The block has eight chains, shifted at 100 MHz on ``scan_clk`` with
 segment ``i`` first from ``scan_in[i]``, continues through the top's flops
 and leaves on ``scan_out[i]``. In test mode every input and output has 2.0 ns
 outside the block against ``scan_clk``. The shift simulation passes at both
-levels in route-5 (``make check-scan-LEVEL``).
+levels in route-7 (``make check-scan-LEVEL``).
 
-.. list-table:: Chain lengths, route-5
+.. list-table:: Chain lengths, route-7
    :header-rows: 1
 
    * - Chain
@@ -627,12 +633,12 @@ these:
      - data may change at the reference edge, d before the forwarded edge,
        so the neighbour's hold must allow for d
 
-In route-6 every offset from the top's registers is negative, so the
+In route-7 every offset from the top's registers is negative, so the
 forwarded edge comes first. At SS, ``chk_valid`` (B = 500 ps,
-d = -47.6 ps) leaves the neighbour 452.4 ps for its wire and setup, and an
-input of the east interfaces must not change within 47.6 ps of the
-forwarded edge (24.5 ps at FF), which the neighbour's clock-to-output and
-wire must cover. For the north interfaces the figure is 23.5 ps. In
+d = -49.8 ps) leaves the neighbour 450.2 ps for its wire and setup, and an
+input of the east interfaces must not change within 49.8 ps of the
+forwarded edge (26.1 ps at FF), which the neighbour's clock-to-output and
+wire must cover. For the north interfaces the figure is 26.0 ps. In
 route-4, with d = +403.5 ps at SS, ``cmd_ready`` could change 403.5 ps
 before the neighbour's capturing edge.
 
@@ -644,7 +650,7 @@ database and its SPEF, one session a corner, with the functional SDC read
 without its ``set_driving_cell`` line. ``write_timing_model`` attaches arcs
 only to clocks that are defined on ports. ``core_clk`` is created on the
 PLL's ``clk_out`` pin inside the block, so the ports that it times carry
-capacitance only. The hand-off of route-6 gives the ports these models:
+capacitance only. The hand-off of route-7 gives the ports these models:
 
 .. list-table::
    :header-rows: 1
@@ -657,7 +663,7 @@ capacitance only. The hand-off of route-6 gives the ports these models:
      - the budgets and forwarded clock offsets above
    * - ``core_clk_north``, ``core_clk_east``
      - ``rising_edge`` and ``falling_edge`` groups related to the pin itself
-       (at SS and 1.44 fF, 559.3 and 534.4 ps, the latency from the PLL),
+       (at SS and 1.44 fF, 559.9 and 535.3 ps, the latency from the PLL),
        which OpenSTA drops on reading (STA-1212)
      - the forwarded clock offsets above
    * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata[15:0]``
@@ -667,7 +673,7 @@ capacitance only. The hand-off of route-6 gives the ports these models:
      - clock-to-output against ``reg_clk``
      - the Liberty or the budgets
    * - ``reg_clk``
-     - insertion of 421.8, 314.6 and 252.9 ps (max, at SS, TT and FF)
+     - insertion of 423.0, 316.3 and 255.2 ps (max, at SS, TT and FF)
      - balancing of the chip's ``reg_clk`` tree
    * - ``core_rst_n``, ``reg_rst_n``
      - one setup arc each against ``reg_clk``
@@ -698,7 +704,7 @@ outline. The M9 obstruction therefore covers the M9 supply pins too, which
 can be reached only from above, by the bumps. Inside the block, the
 partition's abstract blocks M1 to M7, and only the top's M8 and M9 supply
 straps pass over it. The PLL blocks M1 to M5. Signals may cross it on M6
-and M7 only, and in route-6 two nets do.
+and M7 only, and in route-7 one net does, on M6.
 
 Hand-off views
 --------------
@@ -773,22 +779,22 @@ hand-off SDC must lie within 1 ps of those with the project's SDC, in both
 modes. Its negative runs (``make check-views-negative``) must each fail on
 one broken view of the top: the pin ``ll_valid`` removed from the LEF, a
 partition pin renamed in the functional SDC, and the port delay on a worst
-path moved by 5 ps. On the hand-off of
-route-6 the check passed in ``make signoff`` (manifest, GDS and six
-sessions without a fault), and its negative run failed as required. On
-route-4's hand-off the negative run was seen to fail at the LEF, at the
-interface and at the Liberty of all three corners.
+path moved by 5 ps. On the hand-off of route-7 the check passed in
+``make signoff`` (manifest, GDS and twelve sessions without a fault). The
+negative runs are not part of ``make signoff``. On route-6's hand-off the
+negative run failed as required, and on route-4's it was seen to fail at the
+LEF, at the interface and at the Liberty of all three corners.
 
 .. list-table::
    :header-rows: 1
 
    * - Part
      - What is checked
-     - Route-6
+     - Route-7
    * - manifest
      - every view listed once, with the expected level, view, corner and
        mode, one run and commit for all, and a matching checksum
-     - 18 views of run bbb02af
+     - 18 views of run cd61685
    * - GDS
      - one top cell named for the level and as large as its LEF, and at the
        top the partition's cell as large as the partition's LEF
@@ -796,7 +802,7 @@ interface and at the Liberty of all three corners.
    * - netlist
      - links in each mode against the kit, the memories, the PLL and the
        partition's hand-off views at SS, every logic cell with a Liberty cell
-     - 430,019 instances at the top, 144,419 in the partition
+     - 430,265 instances at the top, 144,391 in the partition
    * - SPEF
      - every net with a load annotated
      - passed at both levels
@@ -807,8 +813,9 @@ interface and at the Liberty of all three corners.
      - both modes read in sta with only the hand-off views, every name
        matched, and at the top the worst slacks within 1 ps of the
        project's SDC
-     - every name matched; slacks within 0.036 ps (func, SS setup +73.3
-       ps) and equal in shift
+     - every name matched; in func the FF setup slacks lie 0.238 ps apart
+       (+331.9 and +332.1 ps) and the others are equal, in shift all are
+       equal
    * - LEF
      - class BLOCK, every port a pin of its direction on the outline, on a
        layer of M1 to M7 that runs across its edge, the supply pins on their
@@ -828,26 +835,34 @@ interface and at the Liberty of all three corners.
 Known limits
 ------------
 
-- Both levels pass sign-off in route-6 with no pending item, and every own
-  check passes. Clock slew at TT reaches 54.5 ps at the top's tree (limit
-  60), and register clock pins 39.1 ps.
-- Hold margins are small in route-6: +2.8 ps in the partition (FF), +3.2 ps
-  at the top (shift, FF), and +2.0 ps at SS with both levels timed flat.
-- Two clean builds with the same inputs up to routing gave different trees
-  and routes (route-6); each met every target, and a chip team that rebuilds the block
-  must sign its own build off.
+- Both levels pass sign-off in route-7, in both builds (26 checks in the
+  partition, 28 at the top), but flat timing misses hold at SS by 0.8 ps at
+  ``snapshot[159]_reg/D`` in both modes. The path starts at the partition's
+  ``st_epoch_drops[31]_reg``. On the partition's SS view it arrives 20.3 ps
+  later than in flat timing, so the top's ECO stage saw +19.6 ps there and
+  added nothing. The miss stands in the sign-off pending list, and the
+  design is not signed off. Every other own check passes. Clock slew at TT
+  reaches 50.2 ps at a register clock pin in the partition (limit 60).
+- Hold margins are small in route-7: +5.2 ps in the partition (FF), +2.7 ps
+  at the top (FF, both modes), and with both levels timed flat -0.8 ps at
+  SS and +2.7 ps at FF.
+- Release 1.0's views cannot be rebuilt. A clean build of its commit gave
+  another partition, missed hold by 1.5 ps and stopped at the top's clock
+  tree (see the run record Release 1.0). Route-7 repeats from a clean
+  checkout, but a chip team that rebuilds the block must still sign its own
+  build off.
 - No hand-off view has been tried in a chip-level run, and no integration
   tool has been tried on the M9 supply pins under the M9 obstruction. The
   SDC files name register clock pins of the final netlist as port delay
   references, so they hold only for that netlist.
-- The top's final stage starts from the routed ECO stage, which routes
-  only the nets that it touched; the partition's final stage mends setup
-  and hold by threshold swaps only.
+- The final stage of both levels starts from the routed ECO stage, which
+  repairs setup and hold to margins of 5 ps and routes only the nets that it
+  touched. At the top, hold ends below that margin (+2.7 ps).
 - Mutants survive that hold a clock gate open, invert the clock of one
   link-load group's gate, leave the partition's raw reset synchronizer or
   acknowledgment port unreset, and change the context queue's full flag at
-  the top (route-6 sign-off scores of 100% and 95% at the top, 90% and 90%
+  the top (route-7 sign-off scores of 100% and 95% at the top, 90% and 90%
   in the partition). None of them can be seen at the top's ports.
-- The block holds 74,521 standard cells in route-6 against the plan's
-  48,000: 28,214 in the partition and 46,307 at the top, where 8,424 are
-  hold buffers and 5,280 clock tree cells.
+- The block holds 74,316 standard cells in route-7 against the plan's
+  48,000: 28,203 in the partition and 46,113 at the top, where 8,217 are
+  hold buffers and 5,290 clock tree cells.

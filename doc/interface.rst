@@ -89,7 +89,7 @@ completions) and ``core_clk_east`` (chunks, acknowledgments and link load).
 Each is fed from the core clock's tree so that its edge leaves the pin close
 to the mean clock arrival of the port registers that it serves. The table
 gives the measured offset, the edge at the pin less that mean, from run
-route-6. A neighbour counts its budgets from the forwarded edge and allows
+route-7. A neighbour counts its budgets from the forwarded edge and allows
 for the offset. The register port works on ``reg_clk`` alone, and ``ref_clk``
 drives only the PLL.
 
@@ -102,12 +102,12 @@ drives only the PLL.
      - Offset at FF (ps)
    * - ``core_clk_north``
      - 245 (commands and completions)
-     - -4.3
-     - -16.5
+     - -5.3
+     - -17.4
    * - ``core_clk_east``
      - 228 (chunks, acknowledgments and link load)
-     - -39.4
-     - -31.6
+     - -37.9
+     - -31.3
 
 Every offset must lie within 5% of the period (62.5 ps) of the mean.
 

@@ -93,8 +93,8 @@ and the figures below are copied from that file.
 Results
 -------
 
-Standard-cell power at TT in mW, from ``make idle-power`` on the route-6
-netlists and parasitics (build B, a clone of 1eb1be0):
+Standard-cell power at TT in mW, from ``make idle-power`` on the route-7
+netlists and parasitics (build f1, a clone of cd61685):
 
 .. list-table::
    :header-rows: 1
@@ -105,43 +105,43 @@ netlists and parasitics (build B, a clone of 1eb1be0):
      - Full load
    * - hiiumaa
      - clock tree ahead of the gates
-     - 0.515
-     - 0.515
+     - 0.506
+     - 0.506
    * - hiiumaa
      - gated clock tree
-     - 0.048
-     - 2.569
+     - 0.049
+     - 2.598
    * - hiiumaa
      - registers
      - 0.132
-     - 1.729
+     - 1.727
    * - hiiumaa
      - combinational
      - 0.005
-     - 0.884
+     - 0.886
    * - hiiumaa
      - leakage
      - 0.148
-     - 0.139
+     - 0.138
    * - hiiumaa
      - standard cells
-     - 0.847
-     - 5.836
+     - 0.839
+     - 5.856
    * - spray_core
      - clock tree ahead of the gates
-     - 0.326
-     - 0.326
+     - 0.332
+     - 0.332
    * - spray_core
      - gated clock tree
-     - 0.107
-     - 2.403
+     - 0.108
+     - 2.421
    * - spray_core
      - registers
-     - 0.221
-     - 2.373
+     - 0.219
+     - 2.371
    * - spray_core
      - combinational
-     - 0.137
+     - 0.141
      - 0.730
    * - spray_core
      - leakage
@@ -149,12 +149,12 @@ netlists and parasitics (build B, a clone of 1eb1be0):
      - 0.034
    * - spray_core
      - standard cells
-     - 0.828
-     - 5.865
+     - 0.838
+     - 5.888
    * - both
      - standard cells
-     - 1.675
-     - 11.701
+     - 1.677
+     - 11.744
 
 The macros in the same run, in mW:
 
@@ -178,11 +178,11 @@ The macros in the same run, in mW:
      - 2.650
      - 14.036
 
-Idle is 14.3% of full load (1.675 of 11.701 mW), within the specification's
+Idle is 14.3% of full load (1.677 of 11.744 mW), within the specification's
 limit. With the memories and the PLL, the full-load window comes to
-74.36 mW. Route-5 read 14.2% (1.666 of 11.736 mW).
+74.40 mW. Route-5 read 14.2% (1.666 of 11.736 mW).
 
-The tree ahead of the gates draws the same 0.841 mW in both windows, since
+The tree ahead of the gates draws the same 0.838 mW in both windows, since
 it switches at every edge. It is half of the idle figure, so the margin to
 the limit depends on keeping that trunk short. At idle the top's memories
 draw only their leakage. The cost banks are clocked for the aging sweep
@@ -225,13 +225,14 @@ budget. ``power.macro_mw`` adds to the Liberty figure instead of replacing
 it, and the Liberty views already give 1.6 to 4.4 mW a bank on this window,
 so the configuration at 8d17d2a gives none. Its run reads 74.4 mW at the
 top with the partition's 19.9 mW, 24.0 mW less than the first, 9.6 mW of it
-in the partition.
+in the partition. Route-7's sign-off, with the same configuration, reads
+74.4 mW at the top and 20.0 mW in the partition.
 
-The standard cells agree with our check within 0.1% at the top and 0.5% in
-the partition. Each sign-off level is run alone, with a configured load of
-10 fF on every output port and the partition seen from the top through its
-abstract, while our check sees the real nets across the boundary. We take
-that to be the cause, but have not traced it.
+In route-5 the standard cells agreed with our check within 0.1% at the top
+and 0.5% in the partition. Each sign-off level is run alone, with a
+configured load of 10 fF on every output port and the partition seen from
+the top through its abstract, while our check sees the real nets across the
+boundary. We take that to be the cause, but have not traced it.
 
 Estimates
 ---------

@@ -63,3 +63,100 @@ Fixes
   ``make check-slack-negative``).
 - The hand-off SDC files are written from the final database
   (``flow/scripts/handoff_sdc.tcl``) and stand alone.
+
+Builds
+------
+
+Two ``make signoff SIGNOFF_FLAGS=--record`` runs of cd61685 ran side by
+side on one machine, each in a fresh clone with an empty build folder and
+an empty home, at paths of different length (``.../f1/repo`` and
+``.../release_build_b/repo``). Every stage's output of both levels is
+byte-equal between them, and so are the 18 hand-off views
+(``runs/excerpts/route7_repeat.txt``). Each took 2 h 30 min to the end of
+the top's sign-off and 3 h 10 min in all. Before them, two partition builds
+of 33aecd7 at paths of different length had given equal databases through
+the final stage, and so had two of 7638ea8 at paths of equal length.
+
+Results
+-------
+
+Figures of build f1; build B's are the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - spray_core
+     - hiiumaa
+   * - Sign-off, both builds
+     - PASS (26 checks)
+     - PASS (28 checks)
+   * - Setup at SS
+     - +41.4 ps
+     - +56.8 ps
+   * - Hold, worst corner and mode
+     - +5.2 ps (FF, both modes)
+     - +2.7 ps (FF, both modes)
+   * - ECO stage, hold before and after
+     - +5.2 and +5.2 ps (both modes)
+     - +6.2 and +2.7 ps (functional), +4.7 and +2.7 ps (shift)
+   * - Signal slew at SS
+     - 273.5 ps
+     - 289.3 ps (limit 320)
+   * - Port skew at SS
+     - 36.6 ps
+     - 11.2 ps (core clock)
+   * - Static drop, VDD and VSS
+     - 0.19%, 0.23%
+     - 1.34%, 1.67% (bumps as sources); VDDPLL 0.02%
+   * - Power, workload at TT
+     - 20.0 mW
+     - 74.4 mW
+   * - Cells, placed and routed
+     - 23,040 and 28,203
+     - 33,625 and 46,113 (8,217 hold buffers, 5,290 clock tree)
+
+In f1 the partition entered the ECO stage above its 5 ps margin, and the
+stage added nothing. In a partition build of 7638ea8 at another layout, it
+added three hold buffers, one of them on the ``chk_ready`` input, which
+took setup from +40.5 to +10.9 ps there. ``runs/excerpts/route7_*_signoff.txt`` hold the check
+lines of both sign-off runs.
+
+Own checks all pass but one (``runs/excerpts/route7_targets.txt``):
+
+.. code-block:: text
+
+   FAIL flat-timing func ss hold: worst slack -0.8 ps at snapshot[159]_reg/D, 1 endpoints negative, limit 0 ps
+   FAIL flat-timing shift ss hold: worst slack -0.8 ps at snapshot[159]_reg/D, 1 endpoints negative, limit 0 ps
+   PASS flat-timing func ss setup: worst slack 36.8 ps at u_spray/st_chunks[28]_reg/D, 0 endpoints negative, limit 0 ps
+   PASS flat-timing func ff hold: worst slack 2.7 ps at u_tracker.test_ack[21]_reg/D, 0 endpoints negative, limit 0 ps
+
+The endpoint samples the partition's ``st_epoch_drops[31]_reg`` through an
+inverter and the partition's output buffer. Flat, the data arrives at
+701.0 ps at SS. Timed at the top on the partition's SS view, as the top's
+ECO stage times it, it arrives at 721.3 ps, 20.3 ps later, and the check
+reads +19.6 ps, so the repair left it alone. Route-6 passed the same
+endpoint flat at +2.0 ps. The view holds a single delay table for each
+arc (``write_timing_model``), and it follows the late path. The partition
+timed alone at SS, without derates and with 1.8 fF on the pin, gives that
+output 516.0 ps on the early path and 542.8 ps on the late one, and the
+view's table reads 539 ps there. Every hold check at the top on a path
+out of the partition is optimistic by that spread, which the 5 ps ECO
+margin does not cover. The miss stands in the pending list, and the
+design is not signed off. The top's hold repair needs the partition's early
+arcs, or flat timing, and that change needs a new pair of clean builds.
+
+What failed or went unchecked
+-----------------------------
+
+- Flat timing, above. No rebuild with a fix was possible in this run.
+- The two release builds ran on one machine. Whether another machine of
+  the same kind gives the same layout is not known: global placement on
+  one thread gave three different starts on three machines before the
+  environment was fixed, and no build under ``flow/tool.sh`` has yet run
+  elsewhere.
+- The top's hold margin ends at +2.7 ps, under the 5 ps that the ECO aims
+  at; the loss in the ECO's routing was not traced.
+- A rehearsal build of the top at 7638ea8 (t1) failed the sign-off
+  ``record`` check only, because it ran without ``--record`` after the
+  partition's figures had moved; its other checks passed.

@@ -171,3 +171,21 @@ its own record beside this file.
      - 0
      - 0
      - 7,530
+   * - route-7
+     - spray_core
+     - final, extracted
+     - +41
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 3,902
+   * - route-7
+     - hiiumaa
+     - final, extracted
+     - +57
+     - 0
+     - +2.7
+     - 0
+     - 0
+     - 7,517

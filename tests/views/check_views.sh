@@ -103,18 +103,10 @@ elif [ $variant = broken ] && [ $variant_break = sdc-delay ]; then
   openroad_sessions=0
 elif [ $variant = broken ]; then
   grep -q '^  PIN ll_valid$' "$handoff/hiiumaa.lef" || fail "$handoff/hiiumaa.lef has no pin ll_valid to remove"
-  broken=$out/handoff
-  rm -rf $broken
-  mkdir -p $broken
-  for file in "$handoff"/*; do
-    ln -s "$(realpath "$file")" $broken/
-  done
-  rm $broken/hiiumaa.lef $broken/manifest.tsv
-  perl -0pe 's/^  PIN ll_valid\n.*?^  END ll_valid\n//ms' "$handoff/hiiumaa.lef" > $broken/hiiumaa.lef
-  grep -q 'PIN ll_valid' $broken/hiiumaa.lef && fail "pin ll_valid is still in the broken LEF"
-  sum=$(sha256sum $broken/hiiumaa.lef | cut -d' ' -f1)
-  awk -F'\t' -v OFS='\t' -v sum=$sum '$1 == "hiiumaa.lef" { $8 = sum } { print }' \
-    "$handoff/manifest.tsv" > $broken/manifest.tsv
+  mkdir -p $out
+  perl -0pe 's/^  PIN ll_valid\n.*?^  END ll_valid\n//ms' "$handoff/hiiumaa.lef" > $out/hiiumaa.lef
+  grep -q 'PIN ll_valid' $out/hiiumaa.lef && fail "pin ll_valid is still in the broken LEF"
+  broken_copy hiiumaa.lef $out/hiiumaa.lef
   echo "$check: pin ll_valid removed from the top's LEF in $broken"
   handoff=$broken
   levels=(hiiumaa)

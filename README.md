@@ -7,40 +7,43 @@ and retires a message once every chunk has been acknowledged. It is built in
 ASAP7 for 800 MHz from its own PLL, in two levels: the top `hiiumaa` and the
 hardened partition `spray_core`, with 20 SRAMs and the PLL.
 
-![Routed top level, run route-6](runs/images/route6_hiiumaa.png)
+![Routed top level, run route-7](runs/images/route7_hiiumaa.png)
 
-**Status.** Release 1.0 rests on one build (route-6 build B), which gave
-SIGNOFF PASS at both levels. A clean `make signoff` of release 1.0's commit
-(898c8ef) did not: the partition came out other than build B's and missed
-hold by 1.5 ps at FF, and the top's clock tree stage stopped with ODB-1200
-(`runs/release-1.0.rst`). Route-7 fixes both at their cause and makes the
-flow repeat from any clean checkout (`runs/route-7.rst`). The figures below
-are still route-6's until route-7's two clean builds have signed off.
+**Not signed off.** In run route-7, two `make signoff` runs of cd61685,
+each in a fresh clone with an empty build folder and an empty home, gave
+SIGNOFF PASS at the partition (26 checks) and at the top (28 checks), and
+byte-identical layouts and hand-off views (all 18 views with equal
+SHA-256). One own check fails in both: flat timing misses hold at SS by
+0.8 ps at one endpoint of the top (`snapshot[159]_reg/D`, both modes). It
+stands in `signoff/pending`. Release 1.0.1 (`runs/release-1.0.1.rst`) is
+made from these builds with that miss open. A clean build of release 1.0's
+commit did not pass (`runs/release-1.0.rst`).
 
 ## Targets and results
 
-Figures come from run route-6, build B (`runs/route-6.rst`,
-`runs/excerpts/route6_*.txt`, `runs/signoff.csv`).
+Figures come from run route-7, build f1, a clean clone of cd61685
+(`runs/route-7.rst`, `runs/excerpts/route7_*.txt`, `runs/signoff.csv`).
+The second build gave the same databases, so the same figures.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Main clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.25 ns | +46.5 ps (spray_core), +72.0 ps (hiiumaa), +44.1 ps (flat) | sign-off, `make flat-timing` |
-| Hold at SS and FF, 8 ps uncertainty | 0 ps | +2.8 ps (spray_core, FF), +3.2 ps (hiiumaa, shift, FF), +7.2 ps (hiiumaa, functional, FF); flat +2.0 ps (SS), +2.8 ps (FF) | sign-off, `make flat-timing` |
+| Main clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.25 ns | +41.4 ps (spray_core), +56.8 ps (hiiumaa), +36.8 ps (flat) | sign-off, `make flat-timing` |
+| Hold at SS and FF, 8 ps uncertainty | 0 ps | +5.2 ps (spray_core, FF), +2.7 ps (hiiumaa, FF, both modes); flat **-0.8 ps (SS, miss)**, +2.7 ps (FF) | sign-off, `make flat-timing` |
 | Chunks per 1,000 cycles | at least 977 | 985 (sustained workload), 988 (one-chunk messages) | bench in sign-off |
 | Acknowledgments per 1,000 cycles | at least 977 | 984 (sustained workload), 987 (one-chunk messages) | bench in sign-off |
 | Command to first chunk | at most 10 cycles | 7 cycles | bench `test=conflicts` |
 | Acknowledgment to selection | within 6 cycles | 6 cycles | bench `test=conflicts` |
-| Outline | 1.6:1, 52% at RTL freeze | 242.784 x 151.74 um (1.6000); flat utilization 52.5% routed, 46.5% placed | sign-off goals, `make flat-utilization`, floorplan check |
-| SLVT share | at most 32% of cells | 8.2% (6,074 of 74,521) | `make slvt-share` |
-| Placed cells | about 48,000 | 56,663 placed, 74,521 routed (23,041 and 28,214 in the partition, 33,622 and 46,307 at the top) | `make cell-classes` |
-| Static IR drop, bumps as sources | 0.5% partition, 2.0% top | 0.17% VDD, 0.22% VSS (spray_core); 1.34% VDD, 1.67% VSS, 0.02% VDDPLL (hiiumaa) | sign-off |
-| Clock slew at TT | 60 ps | register clock pins 38.6 ps (spray_core), 39.1 ps (hiiumaa); every tree pin 50.0 ps (spray_core), 54.5 ps (hiiumaa) | sign-off, `make clock-slew` |
-| Signal slew | 320 ps | 257.1 ps (spray_core), 293.6 ps (hiiumaa) at SS | sign-off |
-| Port skew | 5% of the period from the mean | 32.9 ps (spray_core), 46.1 ps (hiiumaa, core clock) at SS | sign-off |
-| Forwarded clocks | 62.5 ps from their port registers' mean | north -4.3 ps (SS), -16.5 ps (FF); east -39.4 ps (SS), -31.6 ps (FF) | `make forwarded-clock` |
+| Outline | 1.6:1, 52% at RTL freeze | 242.784 x 151.74 um (1.6000); flat utilization 52.4% routed, 46.5% placed | sign-off goals, `make flat-utilization`, floorplan check |
+| SLVT share | at most 32% of cells | 8.2% (6,082 of 74,316) | `make slvt-share` |
+| Placed cells | about 48,000 | 56,665 placed, 74,316 routed (23,040 and 28,203 in the partition, 33,625 and 46,113 at the top); planned size corrected to about 57,000 in the plan | `make cell-classes` |
+| Static IR drop, bumps as sources | 0.5% partition, 2.0% top | 0.19% VDD, 0.23% VSS (spray_core); 1.34% VDD, 1.67% VSS, 0.02% VDDPLL (hiiumaa) | sign-off |
+| Clock slew at TT | 60 ps | register clock pins 50.2 ps (spray_core), 46.3 ps (hiiumaa); every tree pin 50.2 ps (both levels) | sign-off, `make clock-slew` |
+| Signal slew | 320 ps | 273.5 ps (spray_core), 289.3 ps (hiiumaa) at SS | sign-off |
+| Port skew | 5% of the period from the mean | 36.6 ps (spray_core), 11.2 ps (hiiumaa, core clock) at SS | sign-off |
+| Forwarded clocks | 62.5 ps from their port registers' mean | north -5.3 ps (SS), -17.4 ps (FF); east -37.9 ps (SS), -31.3 ps (FF) | `make forwarded-clock` |
 | DRC, LVS, router markers | clean | clean, 0 (both levels) | sign-off |
-| Power, workload at TT | | 74.4 mW (hiiumaa, with the partition's 19.9 mW); memories at their Liberty power, an estimate from typical-only views | sign-off |
-| Idle power | at most 15% of full load | 14.3% (1.675 of 11.701 mW of standard cells) | `make idle-power` |
+| Power, workload at TT | | 74.4 mW (hiiumaa, with the partition's 20.0 mW); memories at their Liberty power, an estimate from typical-only views | sign-off |
+| Idle power | at most 15% of full load | 14.3% (1.677 of 11.744 mW of standard cells) | `make idle-power` |
 | Scan | eight chains through the partition | chains of 1,648 to 1,650 flops, each entering the partition first; shift simulation passes at both levels | `make check-scan-LEVEL` |
 | Mutants | | top 100% (control 95%), partition 90% (control 90%) | sign-off |
 
@@ -57,51 +60,68 @@ Closed:
   in sign-off; a formal proof that no context bank queue takes a write
   without room (`make formal`, with its negative run).
 - The four-state reset check and the scan shift simulation of both levels.
-- Sign-off of both levels from one clean `make signoff` (route-6), with
-  every own check passing: flat timing, clock slew, forwarded clocks, idle
-  power, flat utilization, SLVT share, the PLL's surroundings, floorplan
-  and scan checks, cell counts, four-state check, formal proofs, hand-off
-  views and their read-back.
+- SIGNOFF PASS at both levels from two clean `make signoff` runs of the
+  same commit (route-7), which repeat byte for byte: databases of every
+  stage, GDS, SPEF, netlists and all 18 hand-off views. Every stage that
+  writes the design runs on one thread (detailed routing on four) and in a
+  fixed environment (`flow/tool.sh`), since OpenROAD's placement followed
+  the thread timing, the size of the process's environment and the
+  checkout's path. The two builds ran on one machine; no build on another
+  machine has been compared.
+- Every own check passes in route-7 but flat timing: clock slew, forwarded
+  clocks, idle power, flat utilization, SLVT share, the PLL's surroundings,
+  floorplan and scan checks, cell counts, four-state check, formal proofs,
+  hand-off views and their read-back.
 - The routed ECO stage (`flow/scripts/eco.tcl`, with `eco_slew.tcl` and
-  `eco_clock.tcl`): repair on extracted parasitics, nets split where their
+  `eco_clock.tcl`) at both levels: repair of setup and hold, both modes,
+  at 5 ps margins on extracted parasitics, nets split where their
   strongest driver cannot meet the slew limit, clock loads over 60 ps given
-  a repeater, and only touched nets routed again. The top's final stage
-  starts from it.
+  a repeater, and only touched nets routed again. The ECO and final stages
+  stop the build on a negative setup or hold slack
+  (`flow/scripts/slack_check.tcl`, `make check-slack-negative`).
+- The memory clock step of the tree stage gives each memory one leaf for
+  both its clock pins, where a clean build had stopped with ODB-1200.
 - The forwarded clocks: `core_clk_east` leaves between the link-load and
   chunk pins, and both copies are fed from the tree at their port
   registers' phase.
 - Nets held constant by case analysis are repaired in every repair of the
   flow; flat shift hold at the partition's configuration registers is timed
   and repaired at the top.
-- Hand-off views (`make handoff`) and their read-back check
-  (`make check-views`), integration notes (`doc/integration.rst`) and the
-  power report (`doc/power.rst`).
+- Hand-off views (`make handoff`) with stand-alone SDC files written from
+  the final database, and their read-back check (`make check-views`),
+  integration notes (`doc/integration.rst`) and the power report
+  (`doc/power.rst`).
 
 `.ci/run` in a fresh clone with an empty home passed 14 of 14 steps at
-63b876d; later commits change only records and documents.
-
-Release 1.0 (`runs/release-1.0.rst`): `signoff run --release` gives
-SIGNOFF PASS at both levels on the route-6 build, with the repository at
-63b876d (27 checks at the partition, 29 at the top). The hand-off views and
-their checksums are listed there.
+4de9630, whose flow equals cd61685's; later commits change only records and
+documents.
 
 Open:
 
-- The same commit does not give the same layout twice. Placement repeats
-  exactly (global placement runs on one thread), but two clean builds of
-  route-6 differ after the partition's detailed routing, and so at the
-  top's tree, and the partition's tree differed from route-5's although
-  their inputs hash the same. Both builds met every target. The first
-  difference is the order in which the partition's global-route hold
-  repair, on four threads, numbers ten of its buffers (`runs/route-6.rst`);
-  no fix was tried.
-- Hold margins are thin: +2.8 ps in the partition (FF), +3.2 ps at the top
-  (shift, FF), +2.0 ps flat at SS.
+- Flat timing misses hold at SS by 0.8 ps in both modes at
+  `snapshot[159]_reg/D`, which samples the partition's
+  `st_epoch_drops[31]` through its output buffer. On the partition's SS
+  view the path arrives 20.3 ps later than in flat timing (721.3 against
+  701.0 ps), so the top's ECO saw +19.6 ps and added nothing there. The
+  view holds one table for each arc, which follows the late path: timed
+  alone at SS without derates, the partition gives that output 516.0 ps
+  early and 542.8 ps late, and the view 539 ps. Every hold check at the top
+  on a path out of the partition is optimistic by that spread. Route-6
+  passed the same endpoint at +2.0 ps. The design is therefore not signed
+  off, and the row stands in `signoff/pending`. The fix is to time the
+  top's hold repair with the partition's early arcs or flat, and it needs
+  a new pair of clean builds.
+- Hold margins at the top are thin: the ECO stage aims at 5 ps, and the top
+  ends at +2.7 ps at FF in both modes, against +6.2 ps (functional) and
+  +4.7 ps (shift) before the ECO's repair and routing. Why the routed
+  result fell below the margin was not looked into. The partition ends at
+  +5.2 ps.
 - Hold buffers are 14% of the partition's cells and 18% of the top's
-  (8,424), most of them on scan inputs behind 139 ps of core clock skew at
-  SS and chains ordered by place only. No attempt on their cause was made.
+  (8,217 in route-7), most of them on scan inputs behind 144 ps of core
+  clock skew at SS and chains ordered by place only. No attempt on their
+  cause was made.
 - The clock repeater rule of the ECO stage ran only on a copy of route-5's
-  top; neither route-6 build needed it.
+  top; no route-6 or route-7 build needed it.
 - Mutants that survive cannot be told apart at the top's ports, so the
   bench, which sees only those, cannot catch them. The reasons below come
   from reading the RTL; no trace comparison or proof of them is part of the
@@ -120,8 +140,9 @@ Open:
   - The context queue's full flag held low (top): a full posted-write
     queue always wins its bank, so only the timing of `ctx_ready` changes;
     the formal proof covers the queue.
-- The cell count is above the plan's 48,000, mostly in the top's message
-  state (4-bit generation per ID) and free list.
+- The cell count is above the plan's first estimate of 48,000, mostly in
+  the top's message state and free list, which are held in flops. The plan
+  now gives about 57,000.
 
 ## Tools
 
