@@ -841,15 +841,22 @@ Known limits
   ``st_epoch_drops[31]_reg``. On the partition's SS view it arrives 20.3 ps
   later than in flat timing, so the top's ECO stage saw +19.6 ps there and
   added nothing. The miss stands in the sign-off pending list, and the
-  design is not signed off. Every other own check passes. Clock slew at TT
+  design is not signed off.
+- The partition's Liberty views hold one delay table for each arc, taken
+  from the late path. Timed alone at SS without derates, the output
+  ``st_epoch_drops[31]`` has 516.0 ps on its early path and 542.8 ps on
+  its late one, and the view gives 539 ps. A hold check on a path out of
+  the partition that is timed on these views is optimistic by that
+  spread. Every other own check passes. Clock slew at TT
   reaches 50.2 ps at a register clock pin in the partition (limit 60).
 - Hold margins are small in route-7: +5.2 ps in the partition (FF), +2.7 ps
   at the top (FF, both modes), and with both levels timed flat -0.8 ps at
   SS and +2.7 ps at FF.
 - Release 1.0's views cannot be rebuilt. A clean build of its commit gave
   another partition, missed hold by 1.5 ps and stopped at the top's clock
-  tree (see the run record Release 1.0). Route-7 repeats from a clean
-  checkout, but a chip team that rebuilds the block must still sign its own
+  tree (see the run record Release 1.0). Two clean builds of route-7 on one
+  machine gave the same views, and no build on another machine has been
+  compared, so a chip team that rebuilds the block must still sign its own
   build off.
 - No hand-off view has been tried in a chip-level run, and no integration
   tool has been tried on the M9 supply pins under the M9 obstruction. The
@@ -863,6 +870,6 @@ Known limits
   acknowledgment port unreset, and change the context queue's full flag at
   the top (route-7 sign-off scores of 100% and 95% at the top, 90% and 90%
   in the partition). None of them can be seen at the top's ports.
-- The block holds 74,316 standard cells in route-7 against the plan's
-  48,000: 28,203 in the partition and 46,113 at the top, where 8,217 are
+- The block holds 74,316 standard cells in route-7 against the plan's first
+  estimate of 48,000 placed cells (now about 57,000): 28,203 in the partition and 46,113 at the top, where 8,217 are
   hold buffers and 5,290 clock tree cells.

@@ -31,7 +31,20 @@ Verdicts
    * - own checks, both builds
      - all pass but ``flat-timing`` (hold at SS, -0.8 ps)
      -
-RELEASE_ROWS
+   * - ``signoff run --release``, build f1
+     - SIGNOFF PASS, 27 checks
+     - SIGNOFF PASS, 29 checks
+
+The release runs read build f1 with the repository at 0e62a28, which adds
+to cd61685 only the sign-off record from the ``--record`` runs
+(``runs/signoff.csv``) and the pending list. The verdict is PASS with the
+pending row for flat timing in place, since that row names one of the
+project's own checks, which the command does not run. The release bars of
+the command are met, and the design is still not signed off. Not
+applicable at both levels: lock (the runs were made in a clone outside the
+project's workspace), frozen, antenna, rebuilt and faults; in the partition
+also levels and goals. ``signoff lock`` in the workspace passes. The check
+lines are in ``runs/excerpts/release101_*.txt``.
 
 Views
 -----
@@ -40,8 +53,8 @@ Views
 run cd61685. The two manifests give equal SHA-256 for all 18 views. The
 table is copied from build f1's manifest, which is kept as
 ``runs/excerpts/release101_manifest.tsv``. SPEF and GDS carry no dates, and
-the SDC files are written without a time stamp, so a clean build of
-cd61685 on this kind of machine is expected to give the same checksums.
+the SDC files are written without a time stamp. Both builds ran on one
+machine, and no build on another machine has been compared.
 
 .. list-table::
    :header-rows: 1

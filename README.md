@@ -111,6 +111,10 @@ Open:
   off, and the row stands in `signoff/pending`. The fix is to time the
   top's hold repair with the partition's early arcs or flat, and it needs
   a new pair of clean builds.
+- The builds repeat on one machine. Before the environment was fixed,
+  global placement on one thread began differently on three machines of
+  the same kind; no build under `flow/tool.sh` has yet been compared
+  across machines.
 - Hold margins at the top are thin: the ECO stage aims at 5 ps, and the top
   ends at +2.7 ps at FF in both modes, against +6.2 ps (functional) and
   +4.7 ps (shift) before the ECO's repair and routing. Why the routed
