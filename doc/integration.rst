@@ -781,9 +781,9 @@ one broken view of the top: the pin ``ll_valid`` removed from the LEF, a
 partition pin renamed in the functional SDC, and the port delay on a worst
 path moved by 5 ps. On the hand-off of route-7 the check passed in
 ``make signoff`` (manifest, GDS and twelve sessions without a fault). The
-negative runs are not part of ``make signoff``. On route-6's hand-off the
-negative run failed as required, and on route-4's it was seen to fail at the
-LEF, at the interface and at the Liberty of all three corners.
+negative runs are not part of ``make signoff``. On route-7's hand-off each
+of the three failed as required, and on route-4's the LEF run was seen to
+fail at the LEF, at the interface and at the Liberty of all three corners.
 
 .. list-table::
    :header-rows: 1

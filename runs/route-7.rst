@@ -146,6 +146,11 @@ margin does not cover. The miss stands in the pending list, and the
 design is not signed off. The top's hold repair needs the partition's early
 arcs, or flat timing, and that change needs a new pair of clean builds.
 
+``make -k check-targets-negative check-views-negative`` on the second
+build, with the broken-LEF run changed to the shared step of the later
+commit 3d72fe9, failed every check on its broken input as required, the new
+slack check and the two SDC runs included (``runs/excerpts/route7_negative.txt``).
+
 What failed or went unchecked
 -----------------------------
 
