@@ -145,6 +145,12 @@ out of the partition is optimistic by that spread, which the 5 ps ECO
 margin does not cover. The miss stands in the pending list, and the
 design is not signed off. The top's hold repair needs the partition's early
 arcs, or flat timing, and that change needs a new pair of clean builds.
+In a probe session on build f1 at SS, the partition's early delay for that
+output (516.0 ps) was assigned to the view's arc as its minimum
+(``set_assigned_delay -cell -min``). The top then timed the path at
+-3.3 ps, 2.5 ps short of the flat figure, so a repair on such arcs would
+have mended it. No flow change was made from this after the release
+builds.
 
 ``make -k check-targets-negative check-views-negative`` on the second
 build, with the broken-LEF run changed to the shared step of the later
