@@ -93,8 +93,8 @@ Closed:
   (`doc/power.rst`).
 
 `.ci/run` in a fresh clone with an empty home passed 14 of 14 steps at
-4de9630, whose flow equals cd61685's; later commits change only records and
-documents.
+4de9630, whose flow equals cd61685's, and again at 4010f85; later commits
+change only records and documents.
 
 Open:
 
