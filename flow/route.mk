@@ -201,6 +201,7 @@ ECO_HOLD_MARGIN := 5
 
 define eco_rules
 $(BUILD)/$(1)/stamps/eco.sha: STAMP_INPUTS = $(call VIEWS,$(1)) flow/scripts/eco.tcl flow/scripts/eco_slew.tcl flow/scripts/eco_clock.tcl flow/scripts/slack_check.tcl \
+  flow/scripts/early_arcs_apply.tcl \
   flow/scripts/constraints.tcl flow/scripts/partition_nets.tcl flow/scripts/stage_report.tcl \
   flow/scripts/supply_pins.tcl $(SDC_$(1)) $(SHIFT_SDC_$(1))
 $(BUILD)/$(1)/stamps/eco.sha: STAMP_SETTINGS = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)

@@ -149,8 +149,39 @@ In a probe session on build f1 at SS, the partition's early delay for that
 output (516.0 ps) was assigned to the view's arc as its minimum
 (``set_assigned_delay -cell -min``). The top then timed the path at
 -3.3 ps, 2.5 ps short of the flat figure, so a repair on such arcs would
-have mended it. No flow change was made from this after the release
-builds.
+have mended it.
+
+After the release builds, this became a step of the flow. The partition's
+view sessions (``abstract_routed.tcl``) write each output's early delay,
+unloaded, at each corner, and the top's routed ECO stage assigns them as
+the view arcs' minimum in both repair sessions
+(``early_arcs_apply.tcl``). On a copy of build f1, the view session
+wrote the same SS figures as the probe and left the views unchanged, and
+the top's ECO stage and final stage, run again from f1's routed top, gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Build f1
+     - Copy with early arcs
+   * - ECO cells added
+     - 1 (shift), 1 (functional)
+     - 25 (shift), 1 (functional)
+   * - Flat hold at SS
+     - -0.8 ps
+     - +13.0 ps
+   * - Flat hold at FF
+     - +2.7 ps
+     - +2.4 ps
+   * - Flat setup at SS
+     - +36.8 ps
+     - +36.4 ps
+   * - Top's ECO figures, hold at FF
+     - +2.7 ps
+     - +2.4 ps
+
+No sign-off run or clean build of that flow has been made.
 
 ``make -k check-targets-negative check-views-negative`` on the second
 build, with the broken-LEF run changed to the shared step of the later

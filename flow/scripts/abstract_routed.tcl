@@ -31,3 +31,30 @@ set latency [open $abstract/${level}_${corner}_latency.txt w]
 puts $latency [format "%.1f" [expr { 1e12 * [lindex [dict values $means] 0] }]]
 close $latency
 puts "core_clk mean register latency at $corner: [format %.1f [expr { 1e12 * [lindex [dict values $means] 0] }]] ps"
+
+# Early delay of each output
+# The view keeps only the late arc. The top's routed ECO stage assigns these
+# as the arcs' minimum (early_arcs_apply.tcl). Outputs are unloaded here, so
+# the figures lean early.
+set outputs [all_outputs]
+set_output_delay 0 -clock core_clk $outputs
+set early [open $abstract/${level}_${corner}_early.txt w]
+set early_count 0
+foreach port $outputs {
+  set name [get_full_name $port]
+  utl::teeStringBegin
+  report_checks -path_delay min -to $port -format end -digits 2
+  set report [utl::teeStringEnd]
+  foreach line [split $report "\n"] {
+    set fields [regexp -all -inline {\S+} $line]
+    if { [lindex $fields 0] eq $name && [lindex $fields 1] eq "(output)" } {
+      puts $early "$name [lindex $fields 3]"
+      incr early_count
+    }
+  }
+}
+close $early
+if { $early_count == 0 } {
+  error "No early output delay read at $corner"
+}
+puts "Early output delays at $corner: $early_count"

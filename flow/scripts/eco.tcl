@@ -59,6 +59,7 @@ if { $shift_sdc != "" } {
     set ::env(SDC_FILE) $::env(SHIFT_SDC_FILE)
     source $::env(PROJECT_DIR)/flow/scripts/constraints.tcl
     source $::env(PROJECT_DIR)/flow/scripts/partition_nets.tcl
+    source $::env(PROJECT_DIR)/flow/scripts/early_arcs_apply.tcl
     report_stage 7_3_eco_shift_before
 
     set masters {}
@@ -155,6 +156,7 @@ foreach corner $corners {
 set ::clock_tree_built 1
 source $::env(PROJECT_DIR)/flow/scripts/constraints.tcl
 source $::env(PROJECT_DIR)/flow/scripts/partition_nets.tcl
+source $::env(PROJECT_DIR)/flow/scripts/early_arcs_apply.tcl
 report_stage 7_3_eco_before
 source $::env(PROJECT_DIR)/flow/scripts/eco_clock.tcl
 # repair_timing sets a routed design's parasitics source to detailed

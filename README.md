@@ -19,6 +19,13 @@ stands in `signoff/pending`. Release 1.0.1 (`runs/release-1.0.1.rst`) is
 made from these builds with that miss open. A clean build of release 1.0's
 commit did not pass (`runs/release-1.0.rst`).
 
+The flow at the head of the repository differs from cd61685 in one step,
+added after the release builds: the top's ECO repair times paths out of the
+partition on the partition's early output delays (`early_arcs_apply.tcl`).
+Re-run on a copy of build f1 from its routed top, it gave flat timing with
+no miss (hold +13.0 ps at SS and +2.4 ps at FF, setup +36.4 ps). No clean
+build of the head has run, so every figure below is cd61685's.
+
 ## Targets and results
 
 Figures come from run route-7, build f1, a clean clone of cd61685
@@ -108,9 +115,10 @@ Open:
   early and 542.8 ps late, and the view 539 ps. Every hold check at the top
   on a path out of the partition is optimistic by that spread. Route-6
   passed the same endpoint at +2.0 ps. The design is therefore not signed
-  off, and the row stands in `signoff/pending`. The fix is to time the
-  top's hold repair with the partition's early arcs or flat, and it needs
-  a new pair of clean builds.
+  off, and the row stands in `signoff/pending`. The head's flow assigns
+  the partition's early delays to those arcs in the top's ECO repair; on a
+  copy of build f1 that cleared the miss (above). It needs a new pair of
+  clean builds.
 - The builds repeat on one machine. Before the environment was fixed,
   global placement on one thread began differently on three machines of
   the same kind; no build under `flow/tool.sh` has yet been compared
