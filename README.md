@@ -100,8 +100,8 @@ Closed:
   (`doc/power.rst`).
 
 `.ci/run` in a fresh clone with an empty home passed 14 of 14 steps at
-4de9630, whose flow equals cd61685's, and again at 4010f85; later commits
-change only records and documents.
+4de9630, whose flow equals cd61685's, at 4010f85, and at 07e24df, which adds
+the early-arc step; later commits change only records and documents.
 
 Open:
 
