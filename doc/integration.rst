@@ -6,14 +6,18 @@ Hiiumaa-ASE reaches the chip as one hard block, ``hiiumaa``, of 242.784 x
 SRAMs and its own PLL, and it runs at 800 MHz from that PLL. Signals are
 routed on M1 to M7, and the block's supply grid on M8 and M9 takes the
 flip-chip bumps directly. What is seen at the ports and registers is given in
-the interface specification. Release 1.0.1 is built in run route-7, two clean
-builds of cd61685 whose eighteen hand-off views are byte-identical. The
-figures below are route-7's wherever no other run is named. The power
+the interface specification. Release 1.0.1 is built in run route-8, two clean
+builds of 9829d53 whose eighteen hand-off views are byte-identical, and it
+is signed off: both levels pass sign-off, every own check passes, and
+``signoff run --release`` passes at both levels on the release commit
+35a8e85. Route-8's partition, and its top up to the routed database, are
+byte-equal to run route-7's; they differ only from the top's routed ECO
+stage on, which added 26 cells. Figures named for route-7 below were taken
+on route-7 and are the same in route-8's own checks, sign-off figures and
+hand-off views; where route-8 differs, its figure is given. The power
 breakdown by sign-off configuration and the earlier drop figures come from
 route-5 (built at 2eb6571, sign-off repeated at 8d17d2a, which changes only
-the memories' power in the sign-off configuration). Both levels pass sign-off in route-7,
-but flat timing misses hold at SS, so the design is not yet signed off (see
-Known limits).
+the memories' power in the sign-off configuration).
 
 Outline
 -------
@@ -779,10 +783,10 @@ hand-off SDC must lie within 1 ps of those with the project's SDC, in both
 modes. Its negative runs (``make check-views-negative``) must each fail on
 one broken view of the top: the pin ``ll_valid`` removed from the LEF, a
 partition pin renamed in the functional SDC, and the port delay on a worst
-path moved by 5 ps. On the hand-off of route-7 the check passed in
-``make signoff`` (manifest, GDS and twelve sessions without a fault). The
-negative runs are not part of ``make signoff``. On route-7's hand-off each
-of the three failed as required, and on route-4's the LEF run was seen to
+path moved by 5 ps. On the hand-offs of route-7 and route-8 the check
+passed in ``make signoff`` (manifest, GDS and twelve sessions without a
+fault). The negative runs are not part of ``make signoff``. On the
+hand-offs of route-7 and route-8 each of the three failed as required, and on route-4's the LEF run was seen to
 fail at the LEF, at the interface and at the Liberty of all three corners.
 
 .. list-table::
@@ -790,11 +794,11 @@ fail at the LEF, at the interface and at the Liberty of all three corners.
 
    * - Part
      - What is checked
-     - Route-7
+     - Route-7 (route-8 where named)
    * - manifest
      - every view listed once, with the expected level, view, corner and
        mode, one run and commit for all, and a matching checksum
-     - 18 views of run cd61685
+     - 18 views of run cd61685 (route-8: of run 9829d53)
    * - GDS
      - one top cell named for the level and as large as its LEF, and at the
        top the partition's cell as large as the partition's LEF
@@ -835,26 +839,25 @@ fail at the LEF, at the interface and at the Liberty of all three corners.
 Known limits
 ------------
 
-- Both levels pass sign-off in route-7, in both builds (26 checks in the
-  partition, 28 at the top), but flat timing misses hold at SS by 0.8 ps at
-  ``snapshot[159]_reg/D`` in both modes. The path starts at the partition's
-  ``st_epoch_drops[31]_reg``. On the partition's SS view it arrives 20.3 ps
-  later than in flat timing, so the top's ECO stage saw +19.6 ps there and
-  added nothing. The miss stands in the sign-off pending list, and the
-  design is not signed off.
-- The partition's Liberty views hold one delay table for each arc, taken
-  from the late path. Timed alone at SS without derates, the output
-  ``st_epoch_drops[31]`` has 516.0 ps on its early path and 542.8 ps on
-  its late one, and the view gives 539 ps. A hold check on a path out of
-  the partition that is timed on these views is optimistic by that
-  spread. Every other own check passes. Clock slew at TT
-  reaches 50.2 ps at a register clock pin in the partition (limit 60).
-- Hold margins are small in route-7: +5.2 ps in the partition (FF), +2.7 ps
-  at the top (FF, both modes), and with both levels timed flat -0.8 ps at
-  SS and +2.7 ps at FF.
+- Both levels pass sign-off in route-8, in both builds (26 checks in the
+  partition, 28 at the top), and every own check passes. Route-7's builds
+  missed flat hold at SS by 0.8 ps at ``snapshot[159]_reg/D``, a path out
+  of the partition, because the partition's Liberty views hold one delay
+  table for each arc, taken from the late path: for the output
+  ``st_epoch_drops[31]`` the partition alone gives 516.0 ps on its early
+  path and 542.8 ps on its late one at SS, and the view 539 ps. A hold
+  check on a path out of the partition that is timed on these views alone
+  is optimistic by that spread. The flow now gives the top's ECO repair the
+  partition's early delays as the arcs' minimum; a chip-level flow that
+  reads the views should allow for the same spread, or time the block flat.
+  Clock slew at TT reaches 50.2 ps at a register clock pin in the
+  partition (limit 60).
+- Hold margins are small in route-8: +5.2 ps in the partition (FF), +2.4 ps
+  at the top (FF, both modes), and with both levels timed flat +13.0 ps at
+  SS and +2.4 ps at FF.
 - Release 1.0's views cannot be rebuilt. A clean build of its commit gave
   another partition, missed hold by 1.5 ps and stopped at the top's clock
-  tree (see the run record Release 1.0). Two clean builds of route-7 on one
+  tree (see the run record Release 1.0). Two clean builds of route-8 on one
   machine gave the same views, and no build on another machine has been
   compared, so a chip team that rebuilds the block must still sign its own
   build off.
@@ -864,12 +867,14 @@ Known limits
   references, so they hold only for that netlist.
 - The final stage of both levels starts from the routed ECO stage, which
   repairs setup and hold to margins of 5 ps and routes only the nets that it
-  touched. At the top, hold ends below that margin (+2.7 ps).
+  touched. At the top, hold ends below that margin (+2.4 ps): the ECO's
+  clock step made one branch of the tracker's tree 13.4 ps earlier after
+  routing, which the repair in the same session did not see.
 - Mutants survive that hold a clock gate open, invert the clock of one
   link-load group's gate, leave the partition's raw reset synchronizer or
   acknowledgment port unreset, and change the context queue's full flag at
   the top (route-7 sign-off scores of 100% and 95% at the top, 90% and 90%
   in the partition). None of them can be seen at the top's ports.
-- The block holds 74,316 standard cells in route-7 against the plan's first
-  estimate of 48,000 placed cells (now about 57,000): 28,203 in the partition and 46,113 at the top, where 8,217 are
+- The block holds 74,340 standard cells in route-8 against the plan's first
+  estimate of 48,000 placed cells (now about 57,000): 28,203 in the partition and 46,137 at the top, where 8,241 are
   hold buffers and 5,290 clock tree cells.

@@ -89,7 +89,8 @@ completions) and ``core_clk_east`` (chunks, acknowledgments and link load).
 Each is fed from the core clock's tree so that its edge leaves the pin close
 to the mean clock arrival of the port registers that it serves. The table
 gives the measured offset, the edge at the pin less that mean, from run
-route-7. A neighbour counts its budgets from the forwarded edge and allows
+route-7; run route-8, the build of release 1.0.1, gives the same figures.
+A neighbour counts its budgets from the forwarded edge and allows
 for the offset. The register port works on ``reg_clk`` alone, and ``ref_clk``
 drives only the PLL.
 

@@ -94,7 +94,9 @@ Results
 -------
 
 Standard-cell power at TT in mW, from ``make idle-power`` on the route-7
-netlists and parasitics (build f1, a clone of cd61685):
+netlists and parasitics (build f1, a clone of cd61685). The same check on
+route-8 (build g1, a clone of 9829d53, the build of release 1.0.1) wrote a
+report identical to it:
 
 .. list-table::
    :header-rows: 1

@@ -1,17 +1,23 @@
 Release 1.0.1
 =============
 
-Release 1.0.1 of Hiiumaa-ASE is made from two clean builds of cd61685
-(run route-7), each one ``make signoff SIGNOFF_FLAGS=--record`` in a fresh
+Release 1.0.1 of Hiiumaa-ASE is made from two clean builds of 9829d53
+(run route-8), each one ``make signoff SIGNOFF_FLAGS=--record`` in a fresh
 clone with an empty build folder and an empty home, side by side on one
-machine: build f1 and build B, at paths of different length. Both gave the
+machine: build g1 and build g2, at paths of different length. Both gave the
 same databases at every stage and the same hand-off views
-(``runs/excerpts/route7_repeat.txt``).
+(``runs/excerpts/route8_repeat.txt``). The release commit is 35a8e85, which
+adds to 9829d53 only the sign-off record of those runs
+(``runs/signoff.csv``) and removes the pending list, since nothing on it
+failed any more.
 
-The design is not signed off. Both builds pass sign-off at both levels,
-and every own check but flat timing, which misses hold at SS by 0.8 ps at
-``snapshot[159]_reg/D`` in both modes. That miss stands in the pending
-list with its cause (the route-7 record).
+Both builds pass sign-off at both levels and every own check, and
+``signoff run --release`` passes at both levels on the release commit. The
+design is signed off at this release.
+
+A first pair of builds for this release, of cd61685 (run route-7), also
+passed sign-off at both levels and repeated byte for byte, but missed flat
+hold at SS by 0.8 ps; it is described at the end.
 
 Verdicts
 --------
@@ -22,39 +28,46 @@ Verdicts
    * - Run
      - ``spray_core``
      - ``hiiumaa``
-   * - ``make signoff``, build f1
+   * - ``make signoff``, build g1
      - SIGNOFF PASS, 26 checks
      - SIGNOFF PASS, 28 checks
-   * - ``make signoff``, build B
+   * - ``make signoff``, build g2
      - SIGNOFF PASS, 26 checks
      - SIGNOFF PASS, 28 checks
    * - own checks, both builds
-     - all pass but ``flat-timing`` (hold at SS, -0.8 ps)
-     -
-   * - ``signoff run --release``, build f1
+     - all pass
+     - 
+   * - ``signoff run --release``, build g1 at 35a8e85
      - SIGNOFF PASS, 27 checks
      - SIGNOFF PASS, 29 checks
 
-The release runs read build f1 with the repository at 0e62a28, which adds
-to cd61685 only the sign-off record from the ``--record`` runs
-(``runs/signoff.csv``) and the pending list. The verdict is PASS with the
-pending row for flat timing in place, since that row names one of the
-project's own checks, which the command does not run. The release bars of
-the command are met, and the design is still not signed off. Not
-applicable at both levels: lock (the runs were made in a clone outside the
-project's workspace), frozen, antenna, rebuilt and faults; in the partition
-also levels and goals. ``signoff lock`` in the workspace passes. The check
-lines are in ``runs/excerpts/release101_*.txt``.
+The own checks are those of ``make signoff``: flat timing (setup +36.4 ps
+at SS, hold +13.0 ps at SS and +2.4 ps at FF, both modes), clock slew,
+forwarded clocks, idle power, flat utilization, SLVT share, the PLL's
+surroundings, the floorplan and scan checks of both levels, the four-state
+check, the formal proofs, the cell counts, and the hand-off views with
+their read-back (``runs/excerpts/route8_targets.txt``). Their negative runs
+on broken inputs are listed in the route-8 record.
+
+The release runs read build g1 after the release commit was pulled into
+its clone. Not applicable at both levels: lock (the runs were made in a
+clone outside the project's workspace), frozen, antenna, rebuilt and
+faults; in the partition also levels and goals. ``signoff lock`` in the
+workspace passes. The check lines are in
+``runs/excerpts/release101_route8_*.txt``.
 
 Views
 -----
 
 ``make handoff`` wrote these views in each build, with a manifest naming
-run cd61685. The two manifests give equal SHA-256 for all 18 views. The
-table is copied from build f1's manifest, which is kept as
-``runs/excerpts/release101_manifest.tsv``. SPEF and GDS carry no dates, and
-the SDC files are written without a time stamp. Both builds ran on one
-machine, and no build on another machine has been compared.
+run 9829d53. The two manifests are identical, and give equal SHA-256 for
+all 18 views. The table is copied from build g1's manifest, which is kept
+as ``runs/excerpts/release101_route8_manifest.tsv``. SPEF and GDS carry no
+dates, and the SDC files are written without a time stamp. The partition's
+nine views are byte-equal to those of the first pair of builds; the top's
+LEF and SDC files are too, and its GDS, Liberty, netlist and SPEF differ by
+the ECO's 26 cells. Both builds ran on one machine, and no build on another
+machine has been compared.
 
 .. list-table::
    :header-rows: 1
@@ -124,7 +137,7 @@ machine, and no build on another machine has been compared.
      - gds
      - 
      - 
-     - ``e0631f58f8983ab48da0bbbf87186703ad552129644142bf3858c59700864bb2``
+     - ``ecc2be41c247df01afee051e7bf13aa8fe1ebc3725716c4a9362aaa23a6c576f``
    * - ``hiiumaa.lef``
      - hiiumaa
      - lef
@@ -136,31 +149,31 @@ machine, and no build on another machine has been compared.
      - liberty
      - ss
      - func
-     - ``257af6c0e86afb03250d0c4e45e21ccbaa27d003f4010f371205d58eab4b53a7``
+     - ``f3d73bab7bddc47504fa565c1f7275ad32a32daeb1a3dd085ef1e1d4d70c464e``
    * - ``hiiumaa_tt.lib``
      - hiiumaa
      - liberty
      - tt
      - func
-     - ``2443c2265487ee5e315b6e93ce85dddb627ecb7bb027ceac37d964f2395b0a9f``
+     - ``dd742e59d1ef8df92032ad3127db8edf054e867c3fa4983d1e6032fc9b9e6ae6``
    * - ``hiiumaa_ff.lib``
      - hiiumaa
      - liberty
      - ff
      - func
-     - ``0a018cb59897a2345bdbe07c7feacadee626f266ee54159c3f6ec70a21005ce9``
+     - ``dbb7e5bec2ba05bd6a2e74fee32332ac47212d25ae988753f9f343be8e2fa368``
    * - ``hiiumaa.v``
      - hiiumaa
      - verilog
      - 
      - 
-     - ``9c4467492979596ab77034c224f420a109c13efdc47e98017f75fb93e21d7042``
+     - ``5258627e97e7afa1ead712abcc2563481b8be3dbce17ec6e8b9981b649d10aec``
    * - ``hiiumaa.spef``
      - hiiumaa
      - spef
      - 
      - 
-     - ``9cb6c36ce579908fc12808fd8382709d8053a159dab23bb6ce91864fd4418eff``
+     - ``3d810c1708ef6458d0c90892906ede43c38370c3e0723c6cce7d70afe1600d17``
    * - ``hiiumaa.sdc``
      - hiiumaa
      - sdc
@@ -173,3 +186,17 @@ machine, and no build on another machine has been compared.
      - 
      - shift
      - ``2e9d999fbf39562f95541341772ac004ba1a108c8a903c94ecbd9e034dff54db``
+
+First builds, of cd61685 (route-7)
+----------------------------------
+
+Two clean ``make signoff SIGNOFF_FLAGS=--record`` runs of cd61685 (build
+f1 and build B) gave SIGNOFF PASS at the partition (26 checks) and the top
+(28 checks) and byte-equal views, and ``signoff run --release`` on build f1
+with the repository at 0e62a28 passed at both levels (27 and 29 checks,
+``runs/excerpts/release101_route7_*.txt``). One own check failed in both:
+flat timing missed hold at SS by 0.8 ps at ``snapshot[159]_reg/D``, in both
+modes, behind the partition's Liberty view, which times paths out of the
+partition on their late arcs (route-7 record). That miss stood in the
+pending list, so those builds did not make the release. Their manifest is
+kept as ``runs/excerpts/release101_route7_manifest.tsv``.

@@ -166,8 +166,8 @@ the top's ECO stage and final stage, run again from f1's routed top, gave:
      - Build f1
      - Copy with early arcs
    * - ECO cells added
-     - 1 (shift), 1 (functional)
-     - 25 (shift), 1 (functional)
+     - 1 hold buffer (shift), 1 clock repeater
+     - 25 hold buffers (shift), 1 clock repeater
    * - Flat hold at SS
      - -0.8 ps
      - +13.0 ps
@@ -198,7 +198,8 @@ What failed or went unchecked
   environment was fixed, and no build under ``flow/tool.sh`` has yet run
   elsewhere.
 - The top's hold margin ends at +2.7 ps, under the 5 ps that the ECO aims
-  at; the loss in the ECO's routing was not traced.
+  at; the loss in the ECO's routing was not traced here (the route-8
+  record traces it).
 - A rehearsal build of the top at 7638ea8 (t1) failed the sign-off
   ``record`` check only, because it ran without ``--record`` after the
   partition's figures had moved; its other checks passed.

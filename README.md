@@ -7,42 +7,38 @@ and retires a message once every chunk has been acknowledged. It is built in
 ASAP7 for 800 MHz from its own PLL, in two levels: the top `hiiumaa` and the
 hardened partition `spray_core`, with 20 SRAMs and the PLL.
 
-![Routed top level, run route-7](runs/images/route7_hiiumaa.png)
+![Routed top level, run route-8](runs/images/route8_hiiumaa.png)
 
-**Not signed off.** In run route-7, two `make signoff` runs of cd61685,
-each in a fresh clone with an empty build folder and an empty home, gave
-SIGNOFF PASS at the partition (26 checks) and at the top (28 checks), and
-byte-identical layouts and hand-off views (all 18 views with equal
-SHA-256). One own check fails in both: flat timing misses hold at SS by
-0.8 ps at one endpoint of the top (`snapshot[159]_reg/D`, both modes). It
-stands in `signoff/pending`. Release 1.0.1 (`runs/release-1.0.1.rst`) is
-made from these builds with that miss open. A clean build of release 1.0's
-commit did not pass (`runs/release-1.0.rst`).
-
-The flow at the head of the repository differs from cd61685 in one step,
-added after the release builds: the top's ECO repair times paths out of the
-partition on the partition's early output delays (`early_arcs_apply.tcl`).
-Re-run on a copy of build f1 from its routed top, it gave flat timing with
-no miss (hold +13.0 ps at SS and +2.4 ps at FF, setup +36.4 ps). No clean
-build of the head has run, so every figure below is cd61685's.
+**Signed off: release 1.0.1.** In run route-8, two `make signoff` runs of
+9829d53, each in a fresh clone with an empty build folder and an empty
+home, gave SIGNOFF PASS at the partition (26 checks) and at the top (28
+checks), every own check passing, and byte-identical layouts and hand-off
+views (all 18 views with equal SHA-256). `signoff run --release` then
+passed at both levels on the release commit 35a8e85, which adds to 9829d53
+only the sign-off record and the removal of the pending list
+(`runs/release-1.0.1.rst`). The pending list is empty. Run route-7's
+builds of cd61685 passed sign-off too, but missed flat hold by 0.8 ps;
+route-8 adds one flow step, the partition's early output delays in the
+top's ECO repair, and clears it. A clean build of release 1.0's commit did
+not pass (`runs/release-1.0.rst`).
 
 ## Targets and results
 
-Figures come from run route-7, build f1, a clean clone of cd61685
-(`runs/route-7.rst`, `runs/excerpts/route7_*.txt`, `runs/signoff.csv`).
-The second build gave the same databases, so the same figures.
+Figures come from run route-8, build g1, a clean clone of 9829d53
+(`runs/route-8.rst`, `runs/excerpts/route8_*.txt`, `runs/signoff.csv`).
+The second build, g2, gave the same databases, so the same figures.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Main clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.25 ns | +41.4 ps (spray_core), +56.8 ps (hiiumaa), +36.8 ps (flat) | sign-off, `make flat-timing` |
-| Hold at SS and FF, 8 ps uncertainty | 0 ps | +5.2 ps (spray_core, FF), +2.7 ps (hiiumaa, FF, both modes); flat **-0.8 ps (SS, miss)**, +2.7 ps (FF) | sign-off, `make flat-timing` |
+| Main clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.25 ns | +41.4 ps (spray_core), +56.8 ps (hiiumaa), +36.4 ps (flat) | sign-off, `make flat-timing` |
+| Hold at SS and FF, 8 ps uncertainty | 0 ps | +5.2 ps (spray_core, FF), +2.4 ps (hiiumaa, FF, both modes); flat +13.0 ps (SS), +2.4 ps (FF) | sign-off, `make flat-timing` |
 | Chunks per 1,000 cycles | at least 977 | 985 (sustained workload), 988 (one-chunk messages) | bench in sign-off |
 | Acknowledgments per 1,000 cycles | at least 977 | 984 (sustained workload), 987 (one-chunk messages) | bench in sign-off |
 | Command to first chunk | at most 10 cycles | 7 cycles | bench `test=conflicts` |
 | Acknowledgment to selection | within 6 cycles | 6 cycles | bench `test=conflicts` |
 | Outline | 1.6:1, 52% at RTL freeze | 242.784 x 151.74 um (1.6000); flat utilization 52.4% routed, 46.5% placed | sign-off goals, `make flat-utilization`, floorplan check |
-| SLVT share | at most 32% of cells | 8.2% (6,082 of 74,316) | `make slvt-share` |
-| Placed cells | about 48,000 | 56,665 placed, 74,316 routed (23,040 and 28,203 in the partition, 33,625 and 46,113 at the top); planned size corrected to about 57,000 in the plan | `make cell-classes` |
+| SLVT share | at most 32% of cells | 8.2% (6,082 of 74,340) | `make slvt-share` |
+| Placed cells | about 48,000 | 56,665 placed, 74,340 routed (23,040 and 28,203 in the partition, 33,625 and 46,137 at the top); planned size corrected to about 57,000 in the plan | `make cell-classes` |
 | Static IR drop, bumps as sources | 0.5% partition, 2.0% top | 0.19% VDD, 0.23% VSS (spray_core); 1.34% VDD, 1.67% VSS, 0.02% VDDPLL (hiiumaa) | sign-off |
 | Clock slew at TT | 60 ps | register clock pins 50.2 ps (spray_core), 46.3 ps (hiiumaa); every tree pin 50.2 ps (both levels) | sign-off, `make clock-slew` |
 | Signal slew | 320 ps | 273.5 ps (spray_core), 289.3 ps (hiiumaa) at SS | sign-off |
@@ -67,18 +63,27 @@ Closed:
   in sign-off; a formal proof that no context bank queue takes a write
   without room (`make formal`, with its negative run).
 - The four-state reset check and the scan shift simulation of both levels.
-- SIGNOFF PASS at both levels from two clean `make signoff` runs of the
-  same commit (route-7), which repeat byte for byte: databases of every
-  stage, GDS, SPEF, netlists and all 18 hand-off views. Every stage that
-  writes the design runs on one thread (detailed routing on four) and in a
-  fixed environment (`flow/tool.sh`), since OpenROAD's placement followed
-  the thread timing, the size of the process's environment and the
-  checkout's path. The two builds ran on one machine; no build on another
-  machine has been compared.
-- Every own check passes in route-7 but flat timing: clock slew, forwarded
-  clocks, idle power, flat utilization, SLVT share, the PLL's surroundings,
-  floorplan and scan checks, cell counts, four-state check, formal proofs,
-  hand-off views and their read-back.
+- Release 1.0.1: SIGNOFF PASS at both levels from two clean `make signoff`
+  runs of the same commit (route-8), and `signoff run --release` at both
+  levels on the release commit. The builds repeat byte for byte: databases
+  of every stage, GDS, SPEF, netlists and all 18 hand-off views (only the
+  ECO stage's own SPEF differs, in its date line). Every stage that writes
+  the design runs on one thread (detailed routing on four) and in a fixed
+  environment (`flow/tool.sh`), since OpenROAD's placement followed the
+  thread timing, the size of the process's environment and the checkout's
+  path. The partition, and the top up to its routed database, also came
+  out equal to route-7's build of a day before. The builds ran on one
+  machine; no build on another machine has been compared.
+- Every own check passes in route-8: flat timing (hold +13.0 ps at SS,
+  +2.4 ps at FF), clock slew, forwarded clocks, idle power, flat
+  utilization, SLVT share, the PLL's surroundings, floorplan and scan
+  checks, cell counts, four-state check, formal proofs, hand-off views and
+  their read-back.
+- Hold on paths out of the partition: the partition's Liberty views hold
+  one table an arc, from the late path, so the partition's view sessions
+  also write each output's early delay, and the top's ECO repair assigns
+  them as the arcs' minimum (`early_arcs_apply.tcl`). This cleared
+  route-7's flat-hold miss of 0.8 ps at `snapshot[159]_reg/D`.
 - The routed ECO stage (`flow/scripts/eco.tcl`, with `eco_slew.tcl` and
   `eco_clock.tcl`) at both levels: repair of setup and hold, both modes,
   at 5 ps margins on extracted parasitics, nets split where their
@@ -100,40 +105,30 @@ Closed:
   (`doc/power.rst`).
 
 `.ci/run` in a fresh clone with an empty home passed 14 of 14 steps at
-4de9630, whose flow equals cd61685's, at 4010f85, and at 07e24df, which adds
-the early-arc step; later commits change only records and documents.
+35a8e85, the release commit, in 16 minutes; later commits change only
+records and documents.
 
 Open:
 
-- Flat timing misses hold at SS by 0.8 ps in both modes at
-  `snapshot[159]_reg/D`, which samples the partition's
-  `st_epoch_drops[31]` through its output buffer. On the partition's SS
-  view the path arrives 20.3 ps later than in flat timing (721.3 against
-  701.0 ps), so the top's ECO saw +19.6 ps and added nothing there. The
-  view holds one table for each arc, which follows the late path: timed
-  alone at SS without derates, the partition gives that output 516.0 ps
-  early and 542.8 ps late, and the view 539 ps. Every hold check at the top
-  on a path out of the partition is optimistic by that spread. Route-6
-  passed the same endpoint at +2.0 ps. The design is therefore not signed
-  off, and the row stands in `signoff/pending`. The head's flow assigns
-  the partition's early delays to those arcs in the top's ECO repair; on a
-  copy of build f1 that cleared the miss (above). It needs a new pair of
-  clean builds.
 - The builds repeat on one machine. Before the environment was fixed,
   global placement on one thread began differently on three machines of
   the same kind; no build under `flow/tool.sh` has yet been compared
   across machines.
-- Hold margins at the top are thin: the ECO stage aims at 5 ps, and the top
-  ends at +2.7 ps at FF in both modes, against +6.2 ps (functional) and
-  +4.7 ps (shift) before the ECO's repair and routing. Why the routed
-  result fell below the margin was not looked into. The partition ends at
-  +5.2 ps.
+- Hold margins at the top are thin: the ECO stage aims at 5 ps, and the
+  top ends at +2.4 ps at FF in both modes. The
+  loss is traced (route-8 record): the ECO's clock step gave one leaf net
+  of the tracker's tree a repeater, which made its branch's clock 13.4 ps
+  earlier after routing, while the repair in the same session still timed
+  that net on its old wire and read +15.0 ps at the endpoint. The fix,
+  routing and extracting the clock step's nets before the repair, has not
+  been built. The partition ends at +5.2 ps.
 - Hold buffers are 14% of the partition's cells and 18% of the top's
-  (8,217 in route-7), most of them on scan inputs behind 144 ps of core
-  clock skew at SS and chains ordered by place only. No attempt on their
-  cause was made.
-- The clock repeater rule of the ECO stage ran only on a copy of route-5's
-  top; no route-6 or route-7 build needed it.
+  (8,241 in route-8). Of the top's, 6,272 sit on chains that end at a scan
+  input: chains are stitched by place only, so a scan input takes a
+  neighbour's output with no logic between, against 80.7 ps of core clock
+  skew at FF, and the functional repair mends those paths too, since the
+  flow's SDC leaves the scan enable free. Chain ordering by clock leaf or
+  a delay cell on each scan input were not tried.
 - Mutants that survive cannot be told apart at the top's ports, so the
   bench, which sees only those, cannot catch them. The reasons below come
   from reading the RTL; no trace comparison or proof of them is part of the
