@@ -6,7 +6,8 @@ Release 1.0.1 of Hiiumaa-ASE is made from two clean builds of 9829d53
 clone with an empty build folder and an empty home, side by side on one
 machine: build g1 and build g2, at paths of different length. Both gave the
 same databases at every stage and the same hand-off views
-(``runs/excerpts/route8_repeat.txt``). The release commit is 35a8e85, which
+(``runs/excerpts/route8_repeat.txt``); the only file that differs is the
+ECO stage's own extraction, in its date line. The release commit is 35a8e85, which
 adds to 9829d53 only the sign-off record of those runs
 (``runs/signoff.csv``) and removes the pending list, since nothing on it
 failed any more.
