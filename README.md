@@ -105,8 +105,9 @@ Closed:
   (`doc/power.rst`).
 
 `.ci/run` in a fresh clone with an empty home passed 14 of 14 steps at
-35a8e85, the release commit, in 16 minutes; later commits change only
-records and documents.
+35a8e85, the release commit, in 16 minutes, and again at 79f45f5, which
+adds the route-8 records; later commits change only records and
+documents.
 
 Open:
 
