@@ -154,12 +154,26 @@ $(TOP_STAMPS)/global_place.sha $(TOP_STAMPS)/place.sha: $(ABSTRACT)/spray_core_s
 $(TOP_STAMPS)/global_place.sha $(TOP_STAMPS)/place.sha: STAMP_INPUTS += $(ABSTRACT)/spray_core_ss.lib
 
 # Floorplan and scan check
-# The top counts utilization flat, so it reads the placed partition too.
-.PHONY: check-floorplan-%
-check-floorplan-%: $(BUILD)/%/5_place.odb $(BUILD)/spray_core/5_place.odb
-	LEVEL=$* BUILD_DIR=$(PROJECT_DIR)/$(BUILD)/$* ODB_FILE=$(PROJECT_DIR)/$< \
-	PARTITION_ODB=$(PROJECT_DIR)/$(BUILD)/spray_core/5_place.odb \
-	  $(OPENROAD) $(PROJECT_DIR)/tests/floorplan/check_floorplan.tcl
+# The check reads the stitched database, which holds the chains. The top
+# counts utilization flat and its chains through the partition's segments,
+# so it reads the stitched partition too. The negative run cuts a chain and
+# must fail on it.
+FLOORPLAN_CHECK = LEVEL=$(1) BUILD_DIR=$(PROJECT_DIR)/$(BUILD)/$(1) ODB_FILE=$(PROJECT_DIR)/$(BUILD)/$(1)/5_stitch.odb \
+  PARTITION_ODB=$(PROJECT_DIR)/$(BUILD)/spray_core/5_stitch.odb \
+  $(OPENROAD) $(PROJECT_DIR)/tests/floorplan/check_floorplan.tcl
+
+.PHONY: check-floorplan-% check-floorplan-negative-%
+check-floorplan-%: $(BUILD)/%/5_stitch.odb $(BUILD)/spray_core/5_stitch.odb
+	$(call FLOORPLAN_CHECK,$*)
+
+check-floorplan-negative-%: $(BUILD)/%/5_stitch.odb $(BUILD)/spray_core/5_stitch.odb
+	@if CHAIN_BREAK=1 $(call FLOORPLAN_CHECK,$*) > $(BUILD)/$*/logs/floorplan_negative.log 2>&1; then \
+	  cat $(BUILD)/$*/logs/floorplan_negative.log; echo "FAIL $@: the check passed with chain 3 cut"; exit 1; fi
+	@grep -E '^(Chain 3|FAIL)' $(BUILD)/$*/logs/floorplan_negative.log
+	@if grep -qE '^FAIL chains: .*chain 3: open after' $(BUILD)/$*/logs/floorplan_negative.log && \
+	  [ $$(grep -c '^FAIL' $(BUILD)/$*/logs/floorplan_negative.log) -eq 1 ]; then \
+	  echo "PASS $@: the check failed on chain 3 alone"; \
+	else echo "FAIL $@: the check failed, but not on chain 3 alone"; exit 1; fi
 
 # Layout pictures
 $(BUILD)/%/layout.png: $(BUILD)/%/5_place.odb flow/scripts/image.tcl
@@ -167,11 +181,12 @@ $(BUILD)/%/layout.png: $(BUILD)/%/5_place.odb flow/scripts/image.tcl
 	  $(OPENROAD) $(PROJECT_DIR)/flow/scripts/image.tcl
 
 # Continuous integration
-# Synthesis and placement of the partition, with the checks that stop a
-# landing: untimed endpoints and constraints that match nothing (global
-# placement), open supplies (power grid), and the floorplan check.
+# Synthesis, placement and scan stitching of the partition, with the checks
+# that stop a landing: untimed endpoints and constraints that match nothing
+# (global placement), open supplies (power grid), and the floorplan and scan
+# check with its negative run.
 .PHONY: ci-flow
-ci-flow: check-floorplan-spray_core
+ci-flow: check-floorplan-spray_core check-floorplan-negative-spray_core
 
 # Scan chains, clock tree, routing and the final views
 -include flow/scan.mk

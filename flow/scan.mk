@@ -10,7 +10,9 @@ $(BUILD)/$(1)/5_stitch.odb $(BUILD)/$(1)/5_stitch.v $(BUILD)/$(1)/scan_chains.tx
 .PHONY: stitch-$(1) check-scan-$(1)
 stitch-$(1): $(BUILD)/$(1)/5_stitch.odb
 
-check-scan-$(1): $(BUILD)/$(1)/5_stitch.v $(BUILD)/$(1)/scan_chains.txt
+# The shift simulation runs on the final netlist, whose chains must trace
+# to the stitched list, and its negative run on a copy with a chain cut.
+check-scan-$(1): $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/scan_chains.txt
 	BUILD=$(BUILD) bash tests/scan/run.sh $(1)
 	BUILD=$(BUILD) bash tests/scan/run.sh $(1) --broken
 endef
@@ -21,4 +23,4 @@ $(foreach level,$(LEVELS),$(eval $(call scan_rules,$(level))))
 # reads, and its simulation holds the partition's netlist.
 $(TOP_STAMPS)/stitch.sha: $(BUILD)/spray_core/scan_chains.txt
 $(TOP_STAMPS)/stitch.sha: STAMP_INPUTS += $(BUILD)/spray_core/scan_chains.txt
-check-scan-hiiumaa: $(BUILD)/spray_core/5_stitch.v
+check-scan-hiiumaa: $(BUILD)/spray_core/final.odb

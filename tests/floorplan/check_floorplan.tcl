@@ -1,10 +1,11 @@
-# Floorplan and scan check of a placed level
+# Floorplan and scan check of a placed and stitched level
 
 set level $::env(LEVEL)
 read_db $::env(ODB_FILE)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 source $::env(PROJECT_DIR)/flow/scripts/synchronizers.tcl
+source $::env(PROJECT_DIR)/tests/scan/chains.tcl
 
 set failures 0
 proc result { name passed detail } {
@@ -297,6 +298,52 @@ result scan_flops [expr { [llength $plain] == 0 }] \
   "$scan_flops scan flops, [llength $plain] plain flops outside synchronizers [lrange $plain 0 3]"
 result scan_enable [expr { [llength $enables_off] == 0 }] \
   "[llength $enables_off] scan flops or clock gates without scan_en [lrange $enables_off 0 3]"
+
+# Chains
+# Eight chains run from scan_in to scan_out with every scan flop on one of
+# them. At the top each enters the partition's segment first. The stitch
+# cuts the flops of a level into bands of equal count, so the level's own
+# parts of the chains differ by one flop at most.
+set chain_count 8
+if { [info exists ::env(CHAIN_BREAK)] } {
+  # The negative run cuts chain 3 in memory at the SI of its 101st element.
+  trace_chains $block $chain_count
+  set cut [$block findInst [lindex $::chain_members(3) 100]]
+  puts "Chain 3 cut at the SI of [$cut getName]"
+  [$cut findITerm SI] disconnect
+}
+trace_chains $block $chain_count
+set chain_rules $::chain_faults
+set own_lengths {}
+for { set i 0 } { $i < $chain_count } { incr i } {
+  set members $::chain_members($i)
+  if { $level == "hiiumaa" } {
+    if { [lindex $members 0] != "u_spray" } {
+      lappend chain_rules "chain $i does not enter the partition first"
+    }
+    set members [lrange $members 1 end]
+  }
+  set own($i) [llength $members]
+  lappend own_lengths $own($i)
+}
+set own_lengths [lsort -integer $own_lengths]
+if { [lindex $own_lengths end] - [lindex $own_lengths 0] > 1 } {
+  lappend chain_rules "own lengths of [lindex $own_lengths 0] to [lindex $own_lengths end] flops"
+}
+set lengths "own lengths [lindex $own_lengths 0] to [lindex $own_lengths end] flops"
+if { $level == "hiiumaa" } {
+  trace_chains [[$partition_db getChip] getBlock] $chain_count
+  foreach fault $::chain_faults {
+    lappend chain_rules "partition $fault"
+  }
+  set totals {}
+  for { set i 0 } { $i < $chain_count } { incr i } {
+    lappend totals [expr { $own($i) + [llength $::chain_members($i)] }]
+  }
+  append lengths ", [join $totals {, }] with the partition's segments"
+}
+result chains [expr { [llength $chain_rules] == 0 }] \
+  "$chain_count chains traced, $lengths, faults: [lrange $chain_rules 0 3]"
 
 if { $failures > 0 } {
   puts "check_floorplan: $failures failed"

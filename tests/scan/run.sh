@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Scan shift and capture simulation of a stitched level under Verilator
+# Scan shift and capture simulation of a level's final netlist under Verilator
 set -euo pipefail
 
 usage() {
@@ -30,7 +30,7 @@ fail() {
 }
 
 # Tools
-for tool in verilator yosys perl; do
+for tool in verilator yosys perl openroad; do
   command -v $tool > /dev/null || fail "$tool not found"
 done
 
@@ -38,14 +38,39 @@ done
 root=${BUILD:-build}
 build=$root/scan/$level
 mkdir -p $build
-netlists=($root/$level/5_stitch.v)
-chain_files=($root/$level/scan_chains.txt)
+netlists=($root/$level/final.v)
+levels=($level)
 if [ $level = hiiumaa ]; then
-  netlists+=($root/spray_core/5_stitch.v)
-  chain_files+=($root/spray_core/scan_chains.txt)
+  netlists+=($root/spray_core/final.v)
+  levels+=(spray_core)
 fi
-for file in "${netlists[@]}" "${chain_files[@]}"; do
-  [ -s "$file" ] || fail "$file is missing (make stitch-$level)"
+for index in "${!levels[@]}"; do
+  for file in ${netlists[$index]} $root/${levels[$index]}/scan_chains.txt; do
+    [ -s "$file" ] || fail "$file is missing (make final-${levels[$index]})"
+  done
+done
+
+# Chains of the final netlists
+# Each netlist is linked and its chains traced from the ports. The trace
+# must give the stitch stage's list, in order.
+trace() {
+  local part=$1 netlist=$2 name=$3
+  PROJECT_DIR=$PWD LEVEL=$part BUILD_DIR=$PWD/$root/$part CORNERS=tt NETLIST=$netlist \
+  CHAIN_FILE=$build/${name}_chains.txt INVERTER_FILE=$build/${name}_inverters.txt \
+  STITCH_CHAIN_FILE=$root/$part/scan_chains.txt \
+    openroad -no_init -exit -threads 1 tests/scan/final_chains.tcl > $build/${name}_trace.log 2>&1
+}
+chain_files=()
+inverter_files=()
+for index in "${!levels[@]}"; do
+  part=${levels[$index]}
+  if ! trace $part ${netlists[$index]} $part; then
+    grep -E '^(FAULT|DIFFERENCE|FAIL)' $build/${part}_trace.log | head -20 >&2 || true
+    fail "the chains of ${netlists[$index]} do not trace to the stitched list (log $build/${part}_trace.log)"
+  fi
+  grep -E '^PASS' $build/${part}_trace.log | sed "s/^/scan $level: $part /"
+  chain_files+=($build/${part}_chains.txt)
+  inverter_files+=($build/${part}_inverters.txt)
 done
 
 # Chain lengths
@@ -61,24 +86,26 @@ lengths=($(awk '
     for (i = 0; i < 8; i++)
       printf "%d ", own[i] + (through[i] ? partition[i] : 0)
   }' "${chain_files[@]}"))
-[ ${#lengths[@]} -eq 8 ] || fail "scan_chains.txt does not give eight chains"
+[ ${#lengths[@]} -eq 8 ] || fail "the traced chains are not eight"
+inverters=($(awk '{ count[$1] += $2 } END { for (i = 0; i < 8; i++) printf "%d ", count[i] }' "${inverter_files[@]}"))
 plusargs=()
 for i in "${!lengths[@]}"; do
-  [ "${lengths[$i]}" -gt 0 ] || fail "chain $i is empty in scan_chains.txt"
-  plusargs+=(+length$i=${lengths[$i]})
+  [ "${lengths[$i]}" -gt 0 ] || fail "chain $i is empty"
+  plusargs+=(+length$i=${lengths[$i]} +inverted$i=$(((lengths[i] + inverters[i]) % 2)))
 done
-echo "scan $level: chain lengths ${lengths[*]}"
+echo "scan $level: chain lengths ${lengths[*]}, inverters ${inverters[*]}"
 
 # Broken copy
-# Chain 3 is cut short by one flop: the SI of its 101st flop is moved from
-# the 100th flop's QN to the 99th flop's, so the bench must report chain 3
-# one flop short with the opposite polarity.
+# Chain 3 of the final netlist is cut short by one flop: the SI of its 101st
+# flop is moved from what the 100th flop's QN drives to the 99th flop's QN.
+# The trace must then find chain 3 forked, and the bench, given the lengths
+# of the netlist as built, must report chain 3 one flop short with the
+# opposite polarity.
 if [ $mode = broken ]; then
   broken_chain=3
   names=($(awk -v chain=$broken_chain '$1 == chain && $2 >= 98 && $2 <= 100 { gsub(/\\/, "", $3); print $3 }' \
-    $root/$level/scan_chains.txt))
+    $build/${level}_chains.txt))
   [ ${#names[@]} -eq 3 ] || fail "chain $broken_chain is too short to break"
-  netlists[0]=$build/broken.v
   BEFORE=${names[0]} TARGET=${names[2]} perl -0777 -ne '
     sub pin {
       my ($name, $pin) = @_;
@@ -94,14 +121,24 @@ if [ $mode = broken ]; then
     s/\Q$connections\E/$rewired/;
     print STDERR "scan: SI of $ENV{TARGET} moved from $old to $net\n";
     print;
-  ' $root/$level/5_stitch.v > $build/broken.v
+  ' ${netlists[0]} > $build/broken.v
+  netlists[0]=$build/broken.v
+  if trace $level $build/broken.v broken; then
+    fail "the trace of the broken copy passed"
+  fi
+  grep '^FAULT' $build/broken_trace.log
+  faults=$(grep -c '^FAULT chain' $build/broken_trace.log || true)
+  grep -q "^FAULT chain $broken_chain: forks after " $build/broken_trace.log && [ "$faults" -eq 1 ] ||
+    fail "the trace of the broken copy did not find chain $broken_chain forked alone (log $build/broken_trace.log)"
+  echo "scan $level: the trace of the broken copy finds chain $broken_chain forked after ${names[0]}"
 fi
 
 # Cell models
 # The cell models are made from the Liberty functions by yosys. That leaves
-# out the clock gates, whose model is the team's own, and the tap cells,
-# which have no function. The LVT and SLVT cells have the same functions as
-# the RVT ones, so their models are the RVT ones under the other names.
+# out the clock gates, whose model is the team's own, and the tap and filler
+# cells, which have no function. The LVT and SLVT cells have the same
+# functions as the RVT ones, so their models are the RVT ones under the
+# other names.
 libraries=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
 cells=$build/cells_$mode
 rm -rf $cells
@@ -119,7 +156,9 @@ done
 yosys -q -p "${read_libraries[*]} write_verilog -noattr $cells/R_cells.v" > $cells/yosys.log 2>&1 ||
   fail "yosys could not read the cell libraries (log $cells/yosys.log)"
 rm $cells/*.lib
-printf 'module TAPCELL_ASAP7_75t_R;\nendmodule\n' >> $cells/R_cells.v
+for cell in TAPCELL FILLER FILLERxp5; do
+  printf 'module %s_ASAP7_75t_R;\nendmodule\n' $cell >> $cells/R_cells.v
+done
 cp macros/cells/ICGx1_ASAP7_75t_R.sv $cells/R_gate.sv
 for flavour in L SL; do
   sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavour/g" $cells/R_cells.v > $cells/${flavour}_cells.v

@@ -1,4 +1,4 @@
-// Scan shift and capture testbench for the stitched netlist of either level
+// Scan shift and capture testbench for the final netlist of either level
 
 `timescale 1ns / 1ps
 
@@ -167,10 +167,13 @@ module scan_tb;
         $finish;
       end
       length[i] = value;
-      // every SDFH flop inverts
-      inverted[i] = value % 2;
-      if (value > longest)
-        longest = value;
+      if (!$value$plusargs($sformatf("inverted%0d=%%d", i), value)) begin
+        $display("FAIL: no polarity for chain %0d", i);
+        $finish;
+      end
+      inverted[i] = value[0];
+      if (length[i] > longest)
+        longest = length[i];
     end
     span = longest + MARGIN;
     if (3 * span + 6 * longest > MAX_CYCLES) begin
