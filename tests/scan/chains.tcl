@@ -76,11 +76,15 @@ proc trace_chains { block chain_count } {
         break
       }
       set name [$object getName]
-      if { [info exists on_chain($name)] } {
-        lappend ::chain_faults "chain $i: $name is already on chain $on_chain($name)"
+      set key $name
+      if { $kind == "segment" } {
+        set key "$name $index"
+      }
+      if { [info exists on_chain($key)] } {
+        lappend ::chain_faults "chain $i: $key is already on chain $on_chain($key)"
         break
       }
-      set on_chain($name) $i
+      set on_chain($key) $i
       lappend ::chain_members($i) $name
       set last $name
       if { $kind == "segment" } {
