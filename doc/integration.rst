@@ -493,9 +493,12 @@ reset four ``core_clk`` cycles after lock, clears its cost and bitmap rows in
 128 cycles and waits for the configuration from the register block. Only
 then do ``cmd_ready`` and ``ack_ready`` rise and ``STATUS[4]`` set.
 ``cmd_ready``, ``ack_ready``, ``chk_valid`` and ``cpl_valid`` are low
-throughout. ``ref_clk`` must run for the PLL to lock, and ``reg_clk`` must
-run for ``PLL_CONTROL`` to clear after power-up, because that register is
-cleared on ``reg_clk`` edges.
+throughout. ``ref_clk`` must run for the PLL to lock. ``reg_clk`` must run
+from every core reset, power-up included, until ``STATUS[4]`` sets, because
+``PLL_CONTROL`` is cleared on ``reg_clk`` edges and the register block sends
+the configuration again only when it sees the core leave reset. A core that
+restarts while ``reg_clk`` is stopped may never become ready. At other times
+``reg_clk`` may stop, and traffic runs on.
 
 Scan
 ----

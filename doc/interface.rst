@@ -379,7 +379,8 @@ decision edge, and no later word, and the slot costs described below. The
 bound of 10 cycles from command to first descriptor holds without bank
 conflicts, with ``chk_ready`` high and while at least 128 IDs are free. With
 only a few IDs free the free list needs a cycle for each 32-ID word that it
-reads.
+reads. The bound for a command that waits for the last free ID is given under
+Messages and the completion tracker.
 
 While ``chk_ready`` is low, chunks are still decided until the output queue
 is full. At most 32 decided descriptors wait, so the decision for a
@@ -419,6 +420,18 @@ counter equals ``b``. The step reads one row of the bank (the slot costs of one 
 rows in increasing order and wrapping after 127) and writes back every cost
 of it as ``cost > 0 ? cost - 1 - (cost >> 3) : 0``. With the default interval
 of 64, each cost is aged once every 8,192 cycles (10.2 us).
+
+The counter holds 0 while the core is not ready. Bank 0 reads the row of its
+first step at the edge that raises ``cmd_ready``, and the count then runs on
+from 1. A register port reset leaves the counter running. When a new interval
+reaches the core, a count at or above the new interval less one wraps to 0 at
+the next edge, and a lower count runs on to the new limit.
+
+An aging step and an acknowledgment to the same row both apply, in the order
+of their bank reads. The order matters, because a raise saturates at 127 and
+an aging step takes more from a higher cost and stops at 0. For example, a
+cost of 125 with a raise of 4 read first becomes 127 and then 111, and with
+the aging step read first it becomes 109 and then 113.
 
 Bank arbitration
 ~~~~~~~~~~~~~~~~
@@ -481,12 +494,23 @@ The tracker then checks, in this order:
        completes
      - ``ACKS``
 
-The tracker uses the last field of the acknowledgment. An acknowledgment that
-completes a message ends the message's use of the ID at once, so later
-acknowledgments to it are stale even while the completion waits for
-``cpl_ready``. Completions held by ``cpl_ready`` fill the retirement queue
+The tracker uses the last field of the acknowledgment. A message completes
+only when every chunk from 0 to last has been acknowledged, and it has no
+timeout. The transport pipeline must therefore deliver one acknowledgment of
+every chunk, or the message and its ID stay outstanding until the next core
+reset.
+
+An acknowledgment that completes a message ends the message's use of the ID
+at once, so later acknowledgments to it are stale even while the completion
+waits for ``cpl_ready``. Completions held by ``cpl_ready`` fill the retirement queue
 and then stop ``ack_ready``, and with it the slot-cost feedback. Completions are sent in the order in which the messages
 completed. Back-to-back acknowledgments to one message are all applied.
+
+With ``cpl_ready`` high and no earlier completion still in the tracker, an
+acknowledgment accepted at edge A that completes its message gives its
+completion on ``cpl_`` after edge A + 9. It comes one edge later when the
+context read has to let a context write go first, because the write is the
+message's own or the bank's write queue is full.
 
 An acknowledgment can be stale and still match when its ID has been reused a
 multiple of 16 times since it was sent. With round-robin reuse and at most
@@ -499,7 +523,11 @@ three previous core resets.
 
 When no ID is free, commands wait in the two-entry command buffer and
 ``cmd_ready`` falls once it is full. Descriptors are never sent without an
-ID.
+ID. When the command at the head of the buffer waits for an ID that becomes
+the only free one, and the completion that frees it is taken at edge C, the
+command's first descriptor is on ``chk_`` after edge C + 13 to C + 16, with
+``chk_ready`` high and no bank conflict. The span depends on where the free
+list's search stands when the ID comes back.
 
 Register port
 -------------
@@ -511,6 +539,13 @@ cycle, with read data on ``reg_rdata`` in that cycle. At the edge where
 ``reg_ack`` is high the requester may drop ``reg_req`` or present the next
 access. Unmapped addresses read as zero and ignore writes. ``reg_ack`` stays
 low during a register port reset, and no access is taken.
+
+The requester samples ``reg_ack`` high at the second rising ``reg_clk`` edge
+after the one at which the access starts, so back-to-back accesses take three
+cycles each. Two kinds of write can take longer. A configuration write that
+meets the resend of the configuration after a reset (see below) is
+acknowledged up to two cycles later, and a write to ``SNAPSHOT`` that finds a
+copy under way up to 14 cycles later.
 
 .. list-table::
    :header-rows: 1
@@ -532,15 +567,18 @@ low during a register port reset, and no access is taken.
      - RW
      - 8
      - core reset
-     - ``[5:0]`` PLL multiplier; a write is taken only while the PLL is in
-       reset and is ignored otherwise
+     - ``[5:0]`` PLL multiplier, 3 to 8 (see below). The block is timed at
+       8. A write of 0 is forbidden, because the PLL then never locks. A
+       write is taken only while ``PLL_CONTROL[0]`` is set and is ignored
+       otherwise.
    * - 0x02
      - ``STATUS``
      - RO
      -
      -
      - ``[0]`` PLL locked, ``[1]`` core in reset, ``[2]`` the counter
-       snapshot is older than the last core reset, ``[3]`` snapshot busy,
+       snapshot is older than the last core reset or was cleared to zero by
+       a register reset (until the next snapshot), ``[3]`` snapshot busy,
        ``[4]`` core ready (memory clear and configuration load done)
    * - 0x04
      - ``BIAS``
@@ -572,7 +610,7 @@ low during a register port reset, and no access is taken.
      - WO
      -
      -
-     - any write takes a snapshot of every counter
+     - any write takes a snapshot of every counter, and a read returns zero
    * - 0x10 to 0x17
      - counters
      - RO
@@ -587,13 +625,21 @@ core reset. ``CHUNKS`` counts descriptors sent, ``ACKS`` acknowledgments that
 marked a chunk, ``COMPLETIONS`` completions taken, and ``LL_WORDS`` link-load
 words taken. A write to ``SNAPSHOT`` sets ``STATUS[3]`` until the copies are
 readable, which takes at most 16 ``reg_clk`` cycles while the core runs.
+Counter reads while ``STATUS[3]`` is set return the previous snapshot. A
+write to ``SNAPSHOT`` while ``STATUS[3]`` is set waits until the earlier
+copies are readable, which delays its ``reg_ack``, and then starts a new copy.
 While the core is in reset no snapshot is taken, ``STATUS[3]`` clears, and
 the counters read as the last snapshot with ``STATUS[2]`` set.
 
 Configuration (``BIAS``, ``AGE_INTERVAL``, ``ECN_WEIGHT``, ``HASH_SEED``)
 reaches the core within 16 ``reg_clk`` cycles of the write's ``reg_ack``. The
 register block sends the whole configuration again after either reset ends,
-so the core always runs with the values that read back.
+so the core always runs with the values that read back. Each update is held
+for three ``reg_clk`` cycles (15 ns). The core takes it through a two-stage
+synchronizer and loads it in the next cycle, which needs up to four core
+cycles when the first stage misses the change. Four core cycles fit in 15 ns
+with a ``PLL_DIV`` of 3 (13.3 ns) but not with 2 (20 ns), so 3 is the lowest
+multiplier.
 
 Resets
 ------
@@ -631,13 +677,27 @@ sent the configuration. Only then do ``cmd_ready`` and ``ack_ready`` rise and
 a core reset are lost, and outstanding messages are never completed. Any
 later acknowledgment for them carries an old epoch and is dropped.
 
+``reg_clk`` must run from every core reset until ``STATUS[4]`` sets, because
+the register block sends the configuration again only when it sees the core
+leave reset. A core that restarts while ``reg_clk`` is stopped may never
+become ready. At other times ``reg_clk`` may stop, and traffic runs on.
+
 A register port reset alone leaves traffic running. The configuration
 returns to its reset values, which the core takes within 16 ``reg_clk``
-cycles of the reset's release. Register accesses during a core reset are
-served: configuration writes are kept and reach the core when it leaves
-reset, ``PLL_CONTROL`` and ``PLL_DIV`` are held at their reset values and
-ignore writes until ``core_rst_n`` rises, and counter reads return the last
-snapshot.
+cycles of the reset's release. A configuration write that the reset cuts off
+may still reach the core before the reset values do, and the core then runs
+with the written value until they arrive. For the first three ``reg_clk``
+cycles after ``reg_rst_n`` rises, ``STATUS`` may read with bit 1 set and
+bits 0 and 4 clear, because its synchronizers start again with the reset.
+
+Register accesses during a core reset are served. Configuration writes are
+kept and reach the core when it leaves reset, ``PLL_CONTROL`` and
+``PLL_DIV`` are held at their reset values and ignore writes, and counter
+reads return the last snapshot. The two PLL registers see ``core_rst_n``
+through a two-stage ``reg_clk`` synchronizer. A write to either of them that
+starts at or before the first rising ``reg_clk`` edge after ``core_rst_n``
+rises is therefore ignored, and one that starts at the third edge or later is
+taken. At the second edge either outcome is allowed.
 
 PLL bring-up
 ~~~~~~~~~~~~

@@ -12,15 +12,18 @@ core reset.
 An acknowledgment passes three filters. The acknowledgment input in ``spray_core`` drops it when its epoch is
 not the current one. The tracker then drops it as stale when the ID is not live or the generation differs, and
 as a duplicate when its chunk bit is already set. Otherwise the tracker sets the bit in the bitmap word of the
-ID. When the word equals the mask of the chunk count, zero is written instead, the live bit is cleared, the
-generation is incremented and the ID is queued for retirement. Retirement reads the message context from its
-bank, presents the completion, and returns the ID to the free list once the completion has been accepted.
+ID. When every chunk from 0 to the acknowledgment's last is then marked, zero is written instead, the live bit
+is cleared, the generation is incremented and the ID is queued for retirement. Retirement reads the message
+context from its bank, presents the completion, and returns the ID to the free list once the completion has
+been accepted.
 
 We checked this protocol with two small Murphi models, run by rumur. The first follows whole messages
 through allocation, duplication, late delivery and a core reset. The second follows the bitmap bank
 read-modify-write and the retirement through the context bank, one clock edge at a time. It runs with two
 timings: the plan's, in which the bank samples the address at edge 1 and the new word is written at edge 3,
-and the tracker's as built, in which the update is registered once more and written at edge 4. ``make model``
+and the tracker's as built, in which the update is registered once more and written at edge 4. In both
+models every acknowledgment carries its descriptor's last chunk, so there the rule is the same as the word
+equalling the mask of the chunk count, which is how the models test it. ``make model``
 runs both models, and ``make model-counterexamples`` reproduces every counterexample below.
 
 Decisions

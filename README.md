@@ -33,7 +33,7 @@ The second build, g2, gave the same databases, so the same figures.
 | Main clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.25 ns | +41.4 ps (spray_core), +56.8 ps (hiiumaa), +36.4 ps (flat) | sign-off, `make flat-timing` |
 | Hold at SS and FF, 8 ps uncertainty | 0 ps | +5.2 ps (spray_core, FF), +2.4 ps (hiiumaa, FF, both modes); flat +13.0 ps (SS), +2.4 ps (FF) | sign-off, `make flat-timing` |
 | Chunks per 1,000 cycles | at least 977 | 985 (sustained workload), 988 (one-chunk messages) | bench in sign-off |
-| Acknowledgments per 1,000 cycles | at least 977 | 984 (sustained workload), 987 (one-chunk messages) | bench in sign-off |
+| Acknowledgments per 1,000 cycles | at least 977 | 984 (sustained workload), 987 (one-chunk messages). Both runs, which give the chunk figures too, send commands to one pair of banks at a time and hold each acknowledgment back while its bank is that of a selection in flight, the requirement's "on different banks". With random groups the two meet on one bank in about one cycle in eight and take turns there, and neither rate reaches 977 | bench in sign-off |
 | Command to first chunk | at most 10 cycles | 7 cycles | bench `test=conflicts` |
 | Acknowledgment to selection | within 6 cycles | 6 cycles | bench `test=conflicts` |
 | Outline | 1.6:1, 52% at RTL freeze | 242.784 x 151.74 um (1.6000); flat utilization 52.4% routed, 46.5% placed | sign-off goals, `make flat-utilization`, floorplan check |
