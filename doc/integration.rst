@@ -14,7 +14,8 @@ is signed off: both levels pass sign-off, every own check passes, and
 byte-equal to run route-7's; they differ only from the top's routed ECO
 stage on, which added 26 cells. Figures named for route-7 below were taken
 on route-7 and are the same in route-8's own checks, sign-off figures and
-hand-off views; where route-8 differs, its figure is given. The power
+hand-off views; where route-8 differs, its figure is given. Run route-9's
+build s1 gave the same views again on a second machine, byte for byte. The power
 breakdown by sign-off configuration and the earlier drop figures come from
 route-5 (built at 2eb6571, sign-off repeated at 8d17d2a, which changes only
 the memories' power in the sign-off configuration).
@@ -507,10 +508,16 @@ The block has eight chains, shifted at 100 MHz on ``scan_clk`` with
 ``scan_mode`` high and ``scan_en`` high. Chain ``i`` enters the partition's
 segment ``i`` first from ``scan_in[i]``, continues through the top's flops
 and leaves on ``scan_out[i]``. In test mode every input and output has 2.0 ns
-outside the block against ``scan_clk``. The shift simulation passes at both
-levels in route-7 (``make check-scan-LEVEL``).
+outside the block against ``scan_clk``. Every scan flop inverts, and no
+inverter lies on a chain, so ``scan_out[i]`` shows the bit shifted in as
+many cycles earlier as the chain has flops, inverted when that count is odd.
 
-.. list-table:: Chain lengths, route-7
+The chains below are traced from the ports of the hand-off netlists of both
+levels (``hiiumaa.v`` with ``spray_core.v`` inside it) and follow the stitched
+order flop for flop. Those netlists pass the shift and capture simulation in
+run route-9 (``make check-scan-LEVEL`` on build s1's final netlists).
+
+.. list-table:: Chain lengths, route-9
    :header-rows: 1
 
    * - Chain
@@ -860,10 +867,10 @@ Known limits
   SS and +2.4 ps at FF.
 - Release 1.0's views cannot be rebuilt. A clean build of its commit gave
   another partition, missed hold by 1.5 ps and stopped at the top's clock
-  tree (see the run record Release 1.0). Two clean builds of route-8 on one
-  machine gave the same views, and no build on another machine has been
-  compared, so a chip team that rebuilds the block must still sign its own
-  build off.
+  tree (see the run record Release 1.0). Clean builds of route-8 and
+  route-9 (build s1) on two machines of one kind gave the same views. No other kind of
+  machine or tool version has been tried, so a chip team that rebuilds the
+  block must still sign its own build off.
 - No hand-off view has been tried in a chip-level run, and no integration
   tool has been tried on the M9 supply pins under the M9 obstruction. The
   SDC files name register clock pins of the final netlist as port delay

@@ -207,3 +207,21 @@ its own record beside this file.
      - 0
      - 0
      - 7,519
+   * - route-9
+     - spray_core
+     - final, extracted
+     - +41
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 3,902
+   * - route-9
+     - hiiumaa
+     - final, extracted
+     - +57
+     - 0
+     - +2.4
+     - 0
+     - 0
+     - 7,519

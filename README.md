@@ -22,11 +22,21 @@ route-8 adds one flow step, the partition's early output delays in the
 top's ECO repair, and clears it. A clean build of release 1.0's commit did
 not pass (`runs/release-1.0.rst`).
 
+Run route-9 moves the scan check to the final netlists: the chains of
+both levels' `final.v` trace to the stitched order and pass the shift
+simulation. Its build s1, a clean `make signoff` of b70f84f on a second
+machine, gave SIGNOFF PASS at both levels, every own check of that commit
+passing, and databases and hand-off views byte-equal to route-8's; the new
+scan check passed on its final netlists. The clean `make signoff` of
+59c52a3, which holds the new check (build s2), had not finished when this
+was written (`runs/route-9.rst`).
+
 ## Targets and results
 
 Figures come from run route-8, build g1, a clean clone of 9829d53
-(`runs/route-8.rst`, `runs/excerpts/route8_*.txt`, `runs/signoff.csv`).
-The second build, g2, gave the same databases, so the same figures.
+(`runs/route-8.rst`, `runs/excerpts/route8_*.txt`). The second build, g2,
+and run route-9's build s1 on another machine gave the same databases, so
+the same figures; the scan row is route-9's.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
@@ -47,7 +57,7 @@ The second build, g2, gave the same databases, so the same figures.
 | DRC, LVS, router markers | clean | clean, 0 (both levels) | sign-off |
 | Power, workload at TT | | 74.4 mW (hiiumaa, with the partition's 20.0 mW); memories at their Liberty power, an estimate from typical-only views | sign-off |
 | Idle power | at most 15% of full load | 14.3% (1.677 of 11.744 mW of standard cells) | `make idle-power` |
-| Scan | eight chains through the partition | chains of 1,648 to 1,650 flops, each entering the partition first; shift simulation passes at both levels | `make check-scan-LEVEL` |
+| Scan | eight chains through the partition | chains of 1,648 to 1,650 flops, each entering the partition first; traced from the ports of both final netlists (`final.v`, the hand-off netlists) in the stitched order, whose shift and capture simulation passes at both levels | `make check-scan-LEVEL`, floorplan check |
 | Mutants | | top 100% (control 95%), partition 90% (control 90%) | sign-off |
 
 ## Status
@@ -62,7 +72,8 @@ Closed:
 - The self-checking testbench, gate-level simulation, coverage and mutants
   in sign-off; a formal proof that no context bank queue takes a write
   without room (`make formal`, with its negative run).
-- The four-state reset check and the scan shift simulation of both levels.
+- The four-state reset check, and the scan chain trace and shift simulation
+  of both levels' final netlists.
 - Release 1.0.1: SIGNOFF PASS at both levels from two clean `make signoff`
   runs of the same commit (route-8), and `signoff run --release` at both
   levels on the release commit. The builds repeat byte for byte: databases
@@ -72,8 +83,8 @@ Closed:
   environment (`flow/tool.sh`), since OpenROAD's placement followed the
   thread timing, the size of the process's environment and the checkout's
   path. The partition, and the top up to its routed database, also came
-  out equal to route-7's build of a day before. The builds ran on one
-  machine; no build on another machine has been compared.
+  out equal to route-7's build of a day before. Route-9's build s1 on a
+  second machine gave the same bytes.
 - Every own check passes in route-8: flat timing (hold +13.0 ps at SS,
   +2.4 ps at FF), clock slew, forwarded clocks, idle power, flat
   utilization, SLVT share, the PLL's surroundings, floorplan and scan
@@ -105,16 +116,15 @@ Closed:
   (`doc/power.rst`).
 
 `.ci/run` in a fresh clone with an empty home passed 14 of 14 steps at
-35a8e85, the release commit, in 16 minutes, and again at 79f45f5, which
-adds the route-8 records; later commits change only records and
-documents.
+813bcd4, which holds the final-netlist scan check and the stitched
+floorplan check with its negative run, in 19 minutes beside two builds;
+later commits change only records and documents.
 
 Open:
 
-- The builds repeat on one machine. Before the environment was fixed,
-  global placement on one thread began differently on three machines of
-  the same kind; no build under `flow/tool.sh` has yet been compared
-  across machines.
+- The builds repeat on two machines of one kind (route-8, and route-9's
+  build s1). No other kind of machine, and no other tool version, has been
+  tried.
 - Hold margins at the top are thin: the ECO stage aims at 5 ps, and the
   top ends at +2.4 ps at FF in both modes. The
   loss is traced (route-8 record): the ECO's clock step gave one leaf net
@@ -165,15 +175,15 @@ models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: sign-off of the sources, bench and coverage at both levels, mutants, the PLL view check, the four-state check, the formal proofs, the partition's flow through placement with its floorplan check, and early sign-off of both levels |
+| `make ci` | the landing checks: sign-off of the sources, bench and coverage at both levels, mutants, the PLL view check, the four-state check, the formal proofs, the partition's flow through placement and scan stitching with its floorplan and chain check, and early sign-off of both levels |
 | `make all` | synthesis and placement of both levels |
 | `make route-all` | clock tree, routing, final database and GDS of both levels, and the partition's routed views |
 | `make signoff` | both levels to GDS, `signoff run` at the partition and the top, the own target checks, scan shift simulation, floorplan checks, four-state check, formal proofs, cell counts, and the hand-off views with their read-back check; `SIGNOFF_FLAGS=--record` or `--release` pass on to the sign-off runs |
 | `make check-targets` | own checks of the targets that `signoff` does not measure (SLVT share, flat utilization, idle power, clock-tree slew, flat timing, forwarded clocks, the PLL's surroundings); `make check-targets-negative` runs each on a broken input |
 | `make handoff`, `make check-views` | hand-off views of both levels with their manifest, and their read-back check, in which each SDC is also read alone in sta and at the top timed against the project's SDC (`check-views-negative` on a broken LEF and two broken SDC files) |
 | `make cell-classes` | standard cells of both levels by class, placed and routed |
-| `make check-scan-LEVEL` | scan shift simulation of a stitched level, and its broken-copy run |
-| `make check-floorplan-LEVEL` | floorplan and scan targets of a placed level |
+| `make check-scan-LEVEL` | chain trace and scan shift simulation of a level's final netlist, and the same on a copy with one chain cut, which must fail |
+| `make check-floorplan-LEVEL` | floorplan and scan targets of a placed and stitched level, chains included; `check-floorplan-negative-LEVEL` cuts a chain and must fail |
 | `make fourstate`, `make formal` | four-state reset simulation of the RTL in Icarus; proofs of the context store's queues in sby |
 | `make model` | the protocol models in rumur (outside CI) |
 
