@@ -15,7 +15,7 @@ byte-equal to run route-7's; they differ only from the top's routed ECO
 stage on, which added 26 cells. Figures named for route-7 below were taken
 on route-7 and are the same in route-8's own checks, sign-off figures and
 hand-off views; where route-8 differs, its figure is given. Run route-9's
-build s1 gave the same views again on a second machine, byte for byte. The power
+builds gave the same views again on a second machine, byte for byte. The power
 breakdown by sign-off configuration and the earlier drop figures come from
 route-5 (built at 2eb6571, sign-off repeated at 8d17d2a, which changes only
 the memories' power in the sign-off configuration).
@@ -515,7 +515,8 @@ many cycles earlier as the chain has flops, inverted when that count is odd.
 The chains below are traced from the ports of the hand-off netlists of both
 levels (``hiiumaa.v`` with ``spray_core.v`` inside it) and follow the stitched
 order flop for flop. Those netlists pass the shift and capture simulation in
-run route-9 (``make check-scan-LEVEL`` on build s1's final netlists).
+run route-9 (``make check-scan-LEVEL`` in the clean ``make signoff`` of
+build s2).
 
 .. list-table:: Chain lengths, route-9
    :header-rows: 1
@@ -868,7 +869,7 @@ Known limits
 - Release 1.0's views cannot be rebuilt. A clean build of its commit gave
   another partition, missed hold by 1.5 ps and stopped at the top's clock
   tree (see the run record Release 1.0). Clean builds of route-8 and
-  route-9 (build s1) on two machines of one kind gave the same views. No other kind of
+  route-9 on two machines of one kind gave the same views. No other kind of
   machine or tool version has been tried, so a chip team that rebuilds the
   block must still sign its own build off.
 - No hand-off view has been tried in a chip-level run, and no integration

@@ -99,8 +99,17 @@ its ``5_stitch.v``, which the old check simulates. The old check of
 b70f84f passed on the cut copy of the partition's ``final.v``, since it
 does not read it (``runs/excerpts/route9_old_scan_check.txt``).
 
-Build s2 (59c52a3, ``make signoff`` with the new checks) had reached
-sign-off when this record was written; its results are not part of it.
+Build s2, the clean ``make signoff SIGNOFF_FLAGS=--record`` of 59c52a3,
+took 4 h 28 min beside build s1 and exited without error. It
+gave SIGNOFF PASS at spray_core (26 checks) and hiiumaa (28 checks; the
+record check, which is not applicable with ``--record``, makes the
+difference to build s1's counts), and every own check passed, the new scan
+checks included (``runs/excerpts/route9_scan.txt``,
+``runs/excerpts/route9_*_signoff.txt``). The trace and simulation results are
+those of the table above, compile times apart. The sign-off record it wrote equals the committed
+``runs/signoff.csv``. Its stage outputs and hand-off views are byte-equal
+to build s1's and route-8's, with the same two date lines apart
+(``runs/excerpts/route9_repeat.txt``).
 
 What failed or went unchecked
 -----------------------------

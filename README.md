@@ -26,17 +26,18 @@ Run route-9 moves the scan check to the final netlists: the chains of
 both levels' `final.v` trace to the stitched order and pass the shift
 simulation. Its build s1, a clean `make signoff` of b70f84f on a second
 machine, gave SIGNOFF PASS at both levels, every own check of that commit
-passing, and databases and hand-off views byte-equal to route-8's; the new
-scan check passed on its final netlists. The clean `make signoff` of
-59c52a3, which holds the new check (build s2), had not finished when this
-was written (`runs/route-9.rst`).
+passing, and databases and hand-off views byte-equal to route-8's. Its
+build s2, a clean `make signoff` of 59c52a3, which holds the new checks,
+gave SIGNOFF PASS at spray_core (26 checks) and hiiumaa (28 checks), every
+own check passing, the new scan checks included, and the same bytes again
+(`runs/route-9.rst`).
 
 ## Targets and results
 
 Figures come from run route-8, build g1, a clean clone of 9829d53
 (`runs/route-8.rst`, `runs/excerpts/route8_*.txt`). The second build, g2,
-and run route-9's build s1 on another machine gave the same databases, so
-the same figures; the scan row is route-9's.
+and run route-9's builds s1 and s2 on another machine gave the same
+databases, so the same figures; the scan row is route-9's build s2's.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
@@ -83,8 +84,8 @@ Closed:
   environment (`flow/tool.sh`), since OpenROAD's placement followed the
   thread timing, the size of the process's environment and the checkout's
   path. The partition, and the top up to its routed database, also came
-  out equal to route-7's build of a day before. Route-9's build s1 on a
-  second machine gave the same bytes.
+  out equal to route-7's build of a day before. Route-9's builds s1 and s2
+  on a second machine gave the same bytes.
 - Every own check passes in route-8: flat timing (hold +13.0 ps at SS,
   +2.4 ps at FF), clock slew, forwarded clocks, idle power, flat
   utilization, SLVT share, the PLL's surroundings, floorplan and scan
@@ -123,7 +124,7 @@ later commits change only records and documents.
 Open:
 
 - The builds repeat on two machines of one kind (route-8, and route-9's
-  build s1). No other kind of machine, and no other tool version, has been
+  builds s1 and s2). No other kind of machine, and no other tool version, has been
   tried.
 - Hold margins at the top are thin: the ECO stage aims at 5 ps, and the
   top ends at +2.4 ps at FF in both modes. The
