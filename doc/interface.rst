@@ -686,9 +686,7 @@ A register port reset alone leaves traffic running. The configuration
 returns to its reset values, which the core takes within 16 ``reg_clk``
 cycles of the reset's release. A configuration write that the reset cuts off
 may still reach the core before the reset values do, and the core then runs
-with the written value until they arrive. For the first three ``reg_clk``
-cycles after ``reg_rst_n`` rises, ``STATUS`` may read with bit 1 set and
-bits 0 and 4 clear, because its synchronizers start again with the reset.
+with the written value until they arrive.
 
 Register accesses during a core reset are served. Configuration writes are
 kept and reach the core when it leaves reset, ``PLL_CONTROL`` and

@@ -311,7 +311,11 @@ lock-qualified reset did not change. At the top, the lock-qualified reset is
 taken from the port synchronizer's output, so it stays low for two edges after
 the clock starts. Both levels leave reset four ``core_clk`` edges after lock. The PLL's reset is the OR of the
 asynchronous core reset, ``PLL_CONTROL[0]`` and ``scan_mode``. ``reg_rst_n``
-resets the register port and configuration and leaves the PLL control alone.
+resets the register port and configuration and leaves the PLL control alone,
+and the register block's synchronizers of the core's state too: these and the
+PLL control take ``core_rst_n`` through a synchronizer on ``reg_clk``, so
+``STATUS`` and the snapshot handshake are valid from the first access after a
+register port reset.
 
 Registers of the datapath use synchronous resets, because the ASAP7 scan
 registers have no asynchronous reset. The core clock does not run while the

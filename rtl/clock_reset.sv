@@ -111,7 +111,8 @@ module clock_reset (
   end
 
   // PLL control reset
-  // PLL_CONTROL and PLL_DIV follow core_rst_n alone, never reg_rst_n or loss of lock.
+  // PLL_CONTROL and PLL_DIV follow core_rst_n alone, never reg_rst_n or loss of lock, and so do
+  // the register block's synchronizers of the core's state.
   reset_sync u_pll_control_reset_sync (
     .clk       (register_clk),
     .rst_n_in  (core_rst_n),

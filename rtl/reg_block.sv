@@ -3,6 +3,9 @@
 // the core as held values announced by a toggle, and snapshots come back as held values
 // announced by a returned toggle. A configuration write or snapshot request that finds the
 // previous transfer unsettled waits in its execute cycle, which delays its reg_ack.
+// Everything that mirrors the core's state (the PLL lock, the core's reset and readiness, and
+// the snapshot acknowledgment) takes pll_rst_n, the core reset as released on this clock, and
+// never the register port reset, so it is valid in the first cycle after a register port reset.
 module reg_block
   import hiiumaa_pkg::*;
 (
@@ -184,27 +187,27 @@ module reg_block
   // Core state synchronizers
   bit_sync u_lock_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (pll_rst_n),
     .d     (pll_lock),
     .q     (lock_sync)
   );
 
   bit_sync u_core_running_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (pll_rst_n),
     .d     (core_running),
     .q     (core_running_sync)
   );
 
   bit_sync u_core_ready_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (pll_rst_n),
     .d     (core_ready),
     .q     (core_ready_sync)
   );
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!pll_rst_n)
       core_running_last <= 1'b0;
     else
       core_running_last <= core_running_sync;
@@ -219,7 +222,7 @@ module reg_block
     .STAGES (3)
   ) u_snapshot_ack_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (pll_rst_n),
     .d     (snapshot_ack),
     .q     (snapshot_ack_sync)
   );
@@ -239,9 +242,10 @@ module reg_block
     end
   end
 
+  // A register port reset clears the copies, so they are stale until the next snapshot.
   always_ff @(posedge clk) begin
     if (!rst_n)
-      snapshot_stale <= 1'b0;
+      snapshot_stale <= 1'b1;
     else if (!core_running_sync)
       snapshot_stale <= 1'b1;
     else if (snapshot_done)

@@ -1213,6 +1213,31 @@ module hiiumaa_tb;
       register_check(ADDRESS_AGE_INTERVAL);
     join
     random_traffic(300);
+
+    // STATUS, then a snapshot, as the first access after a register port reset alone in mid-traffic.
+    // The core runs throughout, so STATUS must show it locked, out of reset and ready, and the
+    // snapshot must be taken.
+    for (int trial = 0; trial < 2; trial++) begin
+      ecn_block = 1'b1;
+      wait_edges(40);
+      @(negedge reg_clk);
+      register_reset_assert();
+      #10.0;
+      fork
+        register_reset_release();
+        if (trial == 0) begin
+          bit [31:0] status;
+          status_read(status);
+          if (!status[STATUS_LOCKED] || status[STATUS_CORE_RESET] || !status[STATUS_CORE_READY] || status[STATUS_SNAPSHOT_BUSY])
+            fail($sformatf("STATUS read %h as the first access after a register port reset, with the core running", status));
+        end else
+          check_counters(1'b0);
+      join
+      check_configuration_registers();
+      random_traffic(300);
+      ecn_block = 1'b0;
+    end
+    random_traffic(300);
     stop_traffic();
     ll_per_thousand = 0;
     quiesce();
