@@ -486,7 +486,9 @@ Resets
    * - ``reg_rst_n``
      - 10 ns
      - the register port, configuration and counter snapshot
-     - the PLL and its control, the core and its traffic
+     - the PLL and its control, the core and its traffic, and the register
+       block's synchronizers of the core's state, so that ``STATUS`` and
+       ``SNAPSHOT`` serve the first access after the reset
 
 Both resets are asserted asynchronously and may be released in either
 order. After ``core_rst_n`` rises, the PLL locks within 2 us. The core leaves

@@ -682,11 +682,12 @@ the register block sends the configuration again only when it sees the core
 leave reset. A core that restarts while ``reg_clk`` is stopped may never
 become ready. At other times ``reg_clk`` may stop, and traffic runs on.
 
-A register port reset alone leaves traffic running. The configuration
-returns to its reset values, which the core takes within 16 ``reg_clk``
-cycles of the reset's release. A configuration write that the reset cuts off
-may still reach the core before the reset values do, and the core then runs
-with the written value until they arrive.
+A register port reset alone leaves traffic running, and ``STATUS`` shows
+the core's state and a write to ``SNAPSHOT`` is taken from the first access
+after it. The configuration returns to its reset values, which the core
+takes within 16 ``reg_clk`` cycles of the reset's release. A configuration
+write that the reset cuts off may still reach the core before the reset
+values do, and the core then runs with the written value until they arrive.
 
 Register accesses during a core reset are served. Configuration writes are
 kept and reach the core when it leaves reset, ``PLL_CONTROL`` and
