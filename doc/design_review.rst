@@ -110,7 +110,7 @@ Second review
        at the port registers' mean arrival, constrained as generated clocks;
        ``core_clk_east`` leaves between the link-load and chunk pins
      - bench samples every port on these clocks; ``make forwarded-clock`` in
-       runs route-7 and route-8: -5.3 and -37.9 ps at SS, -17.4 and -31.3 ps at FF
+       run route-10: -19.2 and -43.0 ps at SS, -22.7 and -38.2 ps at FF
        (north, east), within 62.5 ps
    * - R2-2: one-bit generation and epoch repeat, so an old acknowledgment
        could complete a new message

@@ -6,19 +6,15 @@ Hiiumaa-ASE reaches the chip as one hard block, ``hiiumaa``, of 242.784 x
 SRAMs and its own PLL, and it runs at 800 MHz from that PLL. Signals are
 routed on M1 to M7, and the block's supply grid on M8 and M9 takes the
 flip-chip bumps directly. What is seen at the ports and registers is given in
-the interface specification. Release 1.0.1 is built in run route-8, two clean
-builds of 9829d53 whose eighteen hand-off views are byte-identical, and it
-is signed off: both levels pass sign-off, every own check passes, and
-``signoff run --release`` passes at both levels on the release commit
-35a8e85. Route-8's partition, and its top up to the routed database, are
-byte-equal to run route-7's; they differ only from the top's routed ECO
-stage on, which added 26 cells. Figures named for route-7 below were taken
-on route-7 and are the same in route-8's own checks, sign-off figures and
-hand-off views; where route-8 differs, its figure is given. Run route-9's
-builds gave the same views again on a second machine, byte for byte. The power
-breakdown by sign-off configuration and the earlier drop figures come from
-route-5 (built at 2eb6571, sign-off repeated at 8d17d2a, which changes only
-the memories' power in the sign-off configuration).
+the interface specification. The block is signed off in run route-10, a
+clean build of 5c479db: both levels pass sign-off and every own check
+passes. Route-10 holds the register block's reset mend, so its top was laid
+out again; its partition is byte-equal to that of runs route-8 and route-9
+(release 1.0.1, whose views predate the mend). Figures below are route-10's
+unless a run is named. The power breakdown by sign-off configuration and
+the earlier drop figures come from route-5 (built at 2eb6571, sign-off
+repeated at 8d17d2a, which changes only the memories' power in the sign-off
+configuration).
 
 Outline
 -------
@@ -144,7 +140,7 @@ same name. ``ref_clk`` stands directly below the PLL's reference pin. The
 floorplan places ``core_clk_east`` on the east edge between ``ll_data[0]``
 and ``chk_valid``, 0.144 um from each, so that no pin of the interfaces that
 it times lies more than 40 um from it. The positions in the table are those
-of route-7's LEF.
+of route-10's LEF, which is byte-equal to route-8's.
 
 Power
 -----
@@ -215,11 +211,11 @@ The requirement assumes 1.2 mW for each SRAM, and the Liberty views give
 nothing. Its run reads 74.4 mW at the top, the partition's 19.9 mW
 included, 24.0 mW less than the first, and route-5's own check gave
 74.39 mW for the standard cells, memories and PLL on the same window.
-Route-7 reads 74.4 mW at the top, the partition's 20.0 mW included, and our
-own check gives 74.40 mW. The breakdown and the idle measurement are given
-in the power document (Hiiumaa-ASE power, sections Results and Sign-off's
-figure). Idle standard-cell power is 14.3% of full load in route-7
-(``make idle-power``).
+Route-10 reads 74.5 mW at the top, the partition's 20.0 mW included, and
+our own check gives 74.43 mW. The breakdown and the idle measurement are
+given in the power document (Hiiumaa-ASE power, sections Results and
+Sign-off's figure). Idle standard-cell power is 14.2% of full load in
+route-10 (``make idle-power``).
 
 Static drop
 ~~~~~~~~~~~
@@ -242,7 +238,7 @@ M8 supply bars, six in all.
    * - Net
      - Route-5, first run
      - Route-5, sign-off at 8d17d2a
-     - Route-7
+     - Route-10
    * - ``VDD``
      - 1.70% (11.9 mV), at bitmap bank 0
      - 1.34% (9.4 mV)
@@ -259,7 +255,7 @@ M8 supply bars, six in all.
 The first run counted each memory at its Liberty power plus 1.2 mW, and
 ``VSS`` missed the top's share by 0.12%. The run at 8d17d2a counts the
 memories at their Liberty power alone, and every net passes. The
-partition then reads 0.18% (``VDD``) and 0.22% (``VSS``). Route-7, with the
+partition then reads 0.18% (``VDD``) and 0.22% (``VSS``). Route-10, with the
 same configuration, reads 0.19% and 0.23% in the partition.
 
 Route-4, fed from bumps north of the PLL's keep-out, read 22% on
@@ -304,14 +300,14 @@ design in these places:
      - the PLL's LEF
 
 The PLL layout check (``tests/views/check_pll_layout.tcl``) measures the
-PLL's surroundings in the final top database. On route-7 it gives:
+PLL's surroundings in the final top database. On route-10 it gives:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Limit
-     - Route-7
+     - Route-10
    * - centre, from the die's centre line
      - 0.12 um (half the 0.24 um placement step)
      - 0.072 um west, on the core's south edge
@@ -326,7 +322,7 @@ PLL's surroundings in the final top database. On route-7 it gives:
      - 6.132 um
    * - signal shapes over the PLL
      - M6 and M7 only
-     - one net on M6, besides M5 stubs onto the PLL's own ten pins
+     - two nets on M6 and M7, besides M5 stubs onto the PLL's own ten pins
    * - ``VDDPLL`` pins and loads
      - two M9 pins, the PLL alone
      - two M9 straps, the PLL alone
@@ -348,7 +344,7 @@ register port and at the clock: a bring-up with a multiplier of 10 gives a
 core period of a tenth of the reference within 2 ps, a write of 12 outside
 reset is ignored (read back and period), and a core reset returns 8 and
 ignores writes. It passes on the RTL and on the synthesized and final
-netlists in the route-7 sign-off, at both levels. No check watches the PLL's
+netlists in the route-10 sign-off, at both levels. No check watches the PLL's
 ``div`` pins against its ``rst`` directly, and the model samples ``div``
 only as ``rst`` falls, so a divider change while the PLL runs would not be
 seen in the model's clock. That the divider has settled before the reset
@@ -394,8 +390,9 @@ Clocks
      - both
      - clocks for the host queues and the transport pipeline
 
-All clocks are asynchronous to each other. In route-7 the mean ``core_clk``
-arrival at the top's registers is 644.2, 493.0 and 406.9 ps at SS, TT and FF.
+All clocks are asynchronous to each other. In route-10 the mean ``core_clk``
+arrival at the top's registers is 645.5, 493.9 and 407.5 ps at SS, TT and FF
+(``make handoff``).
 
 Forwarded clocks
 ~~~~~~~~~~~~~~~~
@@ -418,7 +415,7 @@ clock's own interfaces, the partition's included, at SS and FF, and
 requires the offset within 62.5 ps (5% of the period). The interface
 specification quotes the second.
 
-.. list-table:: Forwarded clock offsets, route-7
+.. list-table:: Forwarded clock offsets, route-10
    :header-rows: 1
 
    * - Clock
@@ -428,34 +425,37 @@ specification quotes the second.
      - Offset from the port registers (ps)
    * - ``core_clk_north``
      - SS
-     - 618.2
-     - -26.0
-     - -5.3
+     - 609.1
+     - -36.4
+     - -19.2
    * - ``core_clk_north``
      - TT
-     - 470.6
-     - -22.4
+     - 465.7
+     - -28.1
      - not checked
    * - ``core_clk_north``
      - FF
-     - 384.8
-     - -22.2
-     - -17.4
+     - 383.5
+     - -24.0
+     - -22.7
    * - ``core_clk_east``
      - SS
-     - 594.4
+     - 595.7
      - -49.8
-     - -37.9
+     - -43.0
    * - ``core_clk_east``
      - TT
-     - 458.7
-     - -34.2
+     - 458.5
+     - -35.4
      - not checked
    * - ``core_clk_east``
      - FF
-     - 380.8
-     - -26.1
-     - -31.3
+     - 379.0
+     - -28.5
+     - -38.2
+
+``make forwarded-clock`` reads the pin edges 0.1 to 0.4 ps later than the
+hand-off sessions (609.5, 596.1, 383.6 and 379.1 ps).
 
 ``core_clk_north`` serves 245 port registers (46 at the top, 199 in the
 partition) and ``core_clk_east`` 228, all in the partition. In route-4 the
@@ -517,10 +517,9 @@ many cycles earlier as the chain has flops, inverted when that count is odd.
 The chains below are traced from the ports of the hand-off netlists of both
 levels (``hiiumaa.v`` with ``spray_core.v`` inside it) and follow the stitched
 order flop for flop. Those netlists pass the shift and capture simulation in
-run route-9 (``make check-scan-LEVEL`` in the clean ``make signoff`` of
-build s2).
+run route-10 (``make check-scan-LEVEL`` in its clean ``make signoff``).
 
-.. list-table:: Chain lengths, route-9
+.. list-table:: Chain lengths, route-10
    :header-rows: 1
 
    * - Chain
@@ -650,12 +649,12 @@ these:
      - data may change at the reference edge, d before the forwarded edge,
        so the neighbour's hold must allow for d
 
-In route-7 every offset from the top's registers is negative, so the
+In route-10 every offset from the top's registers is negative, so the
 forwarded edge comes first. At SS, ``chk_valid`` (B = 500 ps,
 d = -49.8 ps) leaves the neighbour 450.2 ps for its wire and setup, and an
 input of the east interfaces must not change within 49.8 ps of the
-forwarded edge (26.1 ps at FF), which the neighbour's clock-to-output and
-wire must cover. For the north interfaces the figure is 26.0 ps. In
+forwarded edge (28.5 ps at FF), which the neighbour's clock-to-output and
+wire must cover. For the north interfaces the figure is 36.4 ps. In
 route-4, with d = +403.5 ps at SS, ``cmd_ready`` could change 403.5 ps
 before the neighbour's capturing edge.
 
@@ -667,7 +666,7 @@ database and its SPEF, one session a corner, with the functional SDC read
 without its ``set_driving_cell`` line. ``write_timing_model`` attaches arcs
 only to clocks that are defined on ports. ``core_clk`` is created on the
 PLL's ``clk_out`` pin inside the block, so the ports that it times carry
-capacitance only. The hand-off of route-7 gives the ports these models:
+capacitance only. The hand-off of route-10 gives the ports these models:
 
 .. list-table::
    :header-rows: 1
@@ -680,7 +679,7 @@ capacitance only. The hand-off of route-7 gives the ports these models:
      - the budgets and forwarded clock offsets above
    * - ``core_clk_north``, ``core_clk_east``
      - ``rising_edge`` and ``falling_edge`` groups related to the pin itself
-       (at SS and 1.44 fF, 559.9 and 535.3 ps, the latency from the PLL),
+       (at SS and 1.44 fF, 550.3 and 535.2 ps, the latency from the PLL),
        which OpenSTA drops on reading (STA-1212)
      - the forwarded clock offsets above
    * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata[15:0]``
@@ -690,7 +689,7 @@ capacitance only. The hand-off of route-7 gives the ports these models:
      - clock-to-output against ``reg_clk``
      - the Liberty or the budgets
    * - ``reg_clk``
-     - insertion of 423.0, 316.3 and 255.2 ps (max, at SS, TT and FF)
+     - insertion of 421.8, 315.1 and 253.7 ps (max, at SS, TT and FF)
      - balancing of the chip's ``reg_clk`` tree
    * - ``core_rst_n``, ``reg_rst_n``
      - one setup arc each against ``reg_clk``
@@ -721,7 +720,7 @@ outline. The M9 obstruction therefore covers the M9 supply pins too, which
 can be reached only from above, by the bumps. Inside the block, the
 partition's abstract blocks M1 to M7, and only the top's M8 and M9 supply
 straps pass over it. The PLL blocks M1 to M5. Signals may cross it on M6
-and M7 only, and in route-7 one net does, on M6.
+and M7 only, and in route-10 two nets do, on M6 and M7.
 
 Hand-off views
 --------------
@@ -796,9 +795,9 @@ hand-off SDC must lie within 1 ps of those with the project's SDC, in both
 modes. Its negative runs (``make check-views-negative``) must each fail on
 one broken view of the top: the pin ``ll_valid`` removed from the LEF, a
 partition pin renamed in the functional SDC, and the port delay on a worst
-path moved by 5 ps. On the hand-offs of route-7 and route-8 the check
-passed in ``make signoff`` (manifest, GDS and twelve sessions without a
-fault). The negative runs are not part of ``make signoff``. On the
+path moved by 5 ps. On the hand-offs of route-7, route-8 and route-10 the
+check passed in ``make signoff`` (manifest, GDS and twelve sessions without
+a fault). The negative runs are not part of ``make signoff``. On the
 hand-offs of route-7 and route-8 each of the three failed as required, and on route-4's the LEF run was seen to
 fail at the LEF, at the interface and at the Liberty of all three corners.
 
@@ -807,11 +806,11 @@ fail at the LEF, at the interface and at the Liberty of all three corners.
 
    * - Part
      - What is checked
-     - Route-7 (route-8 where named)
+     - Route-10
    * - manifest
      - every view listed once, with the expected level, view, corner and
        mode, one run and commit for all, and a matching checksum
-     - 18 views of run cd61685 (route-8: of run 9829d53)
+     - 18 views of run 5c479db
    * - GDS
      - one top cell named for the level and as large as its LEF, and at the
        top the partition's cell as large as the partition's LEF
@@ -819,7 +818,7 @@ fail at the LEF, at the interface and at the Liberty of all three corners.
    * - netlist
      - links in each mode against the kit, the memories, the PLL and the
        partition's hand-off views at SS, every logic cell with a Liberty cell
-     - 430,265 instances at the top, 144,391 in the partition
+     - 430,192 instances at the top, 144,391 in the partition
    * - SPEF
      - every net with a load annotated
      - passed at both levels
@@ -830,9 +829,8 @@ fail at the LEF, at the interface and at the Liberty of all three corners.
      - both modes read in sta with only the hand-off views, every name
        matched, and at the top the worst slacks within 1 ps of the
        project's SDC
-     - every name matched; in func the FF setup slacks lie 0.238 ps apart
-       (+331.9 and +332.1 ps) and the others are equal, in shift all are
-       equal
+     - every name matched; every slack equal in both modes (at FF, setup
+       +335.6 ps and hold +6.3 ps in func, hold +3.3 ps in shift)
    * - LEF
      - class BLOCK, every port a pin of its direction on the outline, on a
        layer of M1 to M7 that runs across its edge, the supply pins on their
@@ -847,13 +845,13 @@ fail at the LEF, at the interface and at the Liberty of all three corners.
      - each corner read, pins as in the LEF, the nominal voltage and
        temperature of the kit's corner, clock insertion falling from SS to
        FF
-     - 528 pins and 94 arc sets at the top
+     - 528 pins and 95 timing groups (SS view) at the top
 
 Known limits
 ------------
 
-- Both levels pass sign-off in route-8, in both builds (26 checks in the
-  partition, 28 at the top), and every own check passes. Route-7's builds
+- Both levels pass sign-off in route-10 (26 checks in the partition, 28 at
+  the top), and every own check passes. Route-7's builds
   missed flat hold at SS by 0.8 ps at ``snapshot[159]_reg/D``, a path out
   of the partition, because the partition's Liberty views hold one delay
   table for each arc, taken from the late path: for the output
@@ -865,13 +863,15 @@ Known limits
   reads the views should allow for the same spread, or time the block flat.
   Clock slew at TT reaches 50.2 ps at a register clock pin in the
   partition (limit 60).
-- Hold margins are small in route-8: +5.2 ps in the partition (FF), +2.4 ps
-  at the top (FF, both modes), and with both levels timed flat +13.0 ps at
-  SS and +2.4 ps at FF.
+- Hold margins are small in route-10: +5.2 ps in the partition (FF),
+  +5.8 ps at the top (FF, shift; +8.1 ps functional), and with both levels
+  timed flat +13.0 ps at SS and +4.8 ps at FF.
 - Release 1.0's views cannot be rebuilt. A clean build of its commit gave
   another partition, missed hold by 1.5 ps and stopped at the top's clock
   tree (see the run record Release 1.0). Clean builds of route-8 and
-  route-9 on two machines of one kind gave the same views. No other kind of
+  route-9 on two machines of one kind gave the same views. Route-10's top
+  was built once, so its repeat has not been compared; its partition
+  repeated route-8's byte for byte. No other kind of
   machine or tool version has been tried, so a chip team that rebuilds the
   block must still sign its own build off.
 - No hand-off view has been tried in a chip-level run, and no integration
@@ -880,14 +880,17 @@ Known limits
   references, so they hold only for that netlist.
 - The final stage of both levels starts from the routed ECO stage, which
   repairs setup and hold to margins of 5 ps and routes only the nets that it
-  touched. At the top, hold ends below that margin (+2.4 ps): the ECO's
-  clock step made one branch of the tracker's tree 13.4 ps earlier after
-  routing, which the repair in the same session did not see.
+  touched. In route-8 the top's hold ended below that margin (+2.4 ps): the
+  ECO's clock step made one branch of the tracker's tree 13.4 ps earlier
+  after routing, which the repair in the same session did not see. Route-10
+  ends at +5.8 ps with the same flow, so another layout can end below the
+  margin again.
 - Mutants survive that hold a clock gate open, invert the clock of one
   link-load group's gate, leave the partition's raw reset synchronizer or
   acknowledgment port unreset, and change the context queue's full flag at
-  the top (route-7 sign-off scores of 100% and 95% at the top, 90% and 90%
+  the top (route-10 sign-off scores of 100% and 95% at the top, 90% and 90%
   in the partition). None of them can be seen at the top's ports.
-- The block holds 74,340 standard cells in route-8 against the plan's first
-  estimate of 48,000 placed cells (now about 57,000): 28,203 in the partition and 46,137 at the top, where 8,241 are
-  hold buffers and 5,290 clock tree cells.
+- The block holds 74,561 standard cells in route-10 against the plan's first
+  estimate of 48,000 placed cells (now about 57,000): 28,203 in the
+  partition and 46,358 at the top, where 8,538 are hold buffers and 5,266
+  clock tree cells.

@@ -89,7 +89,7 @@ completions) and ``core_clk_east`` (chunks, acknowledgments and link load).
 Each is fed from the core clock's tree so that its edge leaves the pin close
 to the mean clock arrival of the port registers that it serves. The table
 gives the measured offset, the edge at the pin less that mean, from run
-route-7; run route-8, the build of release 1.0.1, gives the same figures.
+route-10.
 A neighbour counts its budgets from the forwarded edge and allows
 for the offset. The register port works on ``reg_clk`` alone, and ``ref_clk``
 drives only the PLL.
@@ -103,12 +103,12 @@ drives only the PLL.
      - Offset at FF (ps)
    * - ``core_clk_north``
      - 245 (commands and completions)
-     - -5.3
-     - -17.4
+     - -19.2
+     - -22.7
    * - ``core_clk_east``
      - 228 (chunks, acknowledgments and link load)
-     - -37.9
-     - -31.3
+     - -43.0
+     - -38.2
 
 Every offset must lie within 5% of the period (62.5 ps) of the mean.
 

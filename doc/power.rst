@@ -93,10 +93,8 @@ and the figures below are copied from that file.
 Results
 -------
 
-Standard-cell power at TT in mW, from ``make idle-power`` on the route-7
-netlists and parasitics (build f1, a clone of cd61685). The same check on
-route-8 (build g1, a clone of 9829d53, the build of release 1.0.1) wrote a
-report identical to it:
+Standard-cell power at TT in mW, from ``make idle-power`` on the route-10
+netlists and parasitics (a clean build of 5c479db):
 
 .. list-table::
    :header-rows: 1
@@ -107,28 +105,28 @@ report identical to it:
      - Full load
    * - hiiumaa
      - clock tree ahead of the gates
-     - 0.506
-     - 0.506
+     - 0.492
+     - 0.492
    * - hiiumaa
      - gated clock tree
-     - 0.049
-     - 2.598
+     - 0.047
+     - 2.618
    * - hiiumaa
      - registers
      - 0.132
-     - 1.727
+     - 1.722
    * - hiiumaa
      - combinational
      - 0.005
-     - 0.886
+     - 0.903
    * - hiiumaa
      - leakage
-     - 0.148
-     - 0.138
+     - 0.160
+     - 0.151
    * - hiiumaa
      - standard cells
-     - 0.839
-     - 5.856
+     - 0.836
+     - 5.885
    * - spray_core
      - clock tree ahead of the gates
      - 0.332
@@ -144,7 +142,7 @@ report identical to it:
    * - spray_core
      - combinational
      - 0.141
-     - 0.730
+     - 0.733
    * - spray_core
      - leakage
      - 0.038
@@ -152,11 +150,11 @@ report identical to it:
    * - spray_core
      - standard cells
      - 0.838
-     - 5.888
+     - 5.891
    * - both
      - standard cells
-     - 1.677
-     - 11.744
+     - 1.674
+     - 11.776
 
 The macros in the same run, in mW:
 
@@ -180,11 +178,11 @@ The macros in the same run, in mW:
      - 2.650
      - 14.036
 
-Idle is 14.3% of full load (1.677 of 11.744 mW), within the specification's
+Idle is 14.2% of full load (1.674 of 11.776 mW), within the specification's
 limit. With the memories and the PLL, the full-load window comes to
-74.40 mW. Route-5 read 14.2% (1.666 of 11.736 mW).
+74.43 mW.
 
-The tree ahead of the gates draws the same 0.838 mW in both windows, since
+The tree ahead of the gates draws the same 0.824 mW in both windows, since
 it switches at every edge. It is half of the idle figure, so the margin to
 the limit depends on keeping that trunk short. At idle the top's memories
 draw only their leakage. The cost banks are clocked for the aging sweep
@@ -227,8 +225,8 @@ budget. ``power.macro_mw`` adds to the Liberty figure instead of replacing
 it, and the Liberty views already give 1.6 to 4.4 mW a bank on this window,
 so the configuration at 8d17d2a gives none. Its run reads 74.4 mW at the
 top with the partition's 19.9 mW, 24.0 mW less than the first, 9.6 mW of it
-in the partition. Route-7's sign-off, with the same configuration, reads
-74.4 mW at the top and 20.0 mW in the partition.
+in the partition. Route-10's sign-off, with the same configuration, reads
+74.5 mW at the top and 20.0 mW in the partition.
 
 In route-5 the standard cells agreed with our check within 0.1% at the top
 and 0.5% in the partition. Each sign-off level is run alone, with a

@@ -225,3 +225,21 @@ its own record beside this file.
      - 0
      - 0
      - 7,519
+   * - route-10
+     - spray_core
+     - final, extracted
+     - +41
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 3,902
+   * - route-10
+     - hiiumaa
+     - final, extracted
+     - +63
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 7,528

@@ -14,20 +14,20 @@ hiiumaa,bench_single_acks_per_kcycle,987
 hiiumaa,bench_single_chunks_per_kcycle,988
 hiiumaa,bench_single_completions_per_kcycle,987
 hiiumaa,bench_stalled_commands,12
-hiiumaa,cell_area_um2,7518.79
+hiiumaa,cell_area_um2,7527.95
 hiiumaa,core_area_um2,35154.4
 hiiumaa,die_area_um2,36840
 hiiumaa,die_aspect_ratio,1.6
-hiiumaa,excepted_endpoints,845
+hiiumaa,excepted_endpoints,839
 hiiumaa,exceptions,28
-hiiumaa,hold_slack_ns,0.002371
+hiiumaa,hold_slack_ns,0.005782
 hiiumaa,max_delays_ns,1.25
 hiiumaa,period_ns,10
-hiiumaa,power_mw,74.4338
-hiiumaa,setup_slack_ns,0.056833
-hiiumaa,synth_cells,33514
+hiiumaa,power_mw,74.4633
+hiiumaa,setup_slack_ns,0.063165
+hiiumaa,synth_cells,33369
 hiiumaa,timed_endpoints,40618
-hiiumaa,wire_length_um,382742
+hiiumaa,wire_length_um,382892
 spray_core,bench_acks_per_kcycle,984
 spray_core,bench_aging_return_edges,4791
 spray_core,bench_aging_steps_to_return,5

@@ -7,57 +7,48 @@ and retires a message once every chunk has been acknowledged. It is built in
 ASAP7 for 800 MHz from its own PLL, in two levels: the top `hiiumaa` and the
 hardened partition `spray_core`, with 20 SRAMs and the PLL.
 
-![Routed top level, run route-8](runs/images/route8_hiiumaa.png)
+![Routed top level, run route-10](runs/images/route10_hiiumaa.png)
 
-**Signed off: release 1.0.1.** In run route-8, two `make signoff` runs of
-9829d53, each in a fresh clone with an empty build folder and an empty
-home, gave SIGNOFF PASS at the partition (26 checks) and at the top (28
-checks), every own check passing, and byte-identical layouts and hand-off
-views (all 18 views with equal SHA-256). `signoff run --release` then
-passed at both levels on the release commit 35a8e85, which adds to 9829d53
-only the sign-off record and the removal of the pending list
-(`runs/release-1.0.1.rst`). The pending list is empty. Run route-7's
-builds of cd61685 passed sign-off too, but missed flat hold by 0.8 ps;
-route-8 adds one flow step, the partition's early output delays in the
-top's ECO repair, and clears it. A clean build of release 1.0's commit did
-not pass (`runs/release-1.0.rst`).
+**Signed off: run route-10, commit 5c479db.** A clean `make signoff
+SIGNOFF_FLAGS=--record` of 5c479db, in a fresh clone with an empty build
+folder and an empty home, gave SIGNOFF PASS at the partition (26 checks)
+and at the top (28 checks), and every own check passed, the bench on the
+final netlists and the scan checks of both final netlists included
+(`runs/route-10.rst`). The pending list is empty. Route-10 builds the
+register block's reset mend: a register port reset leaves the
+synchronizers of the core's state alone, so `STATUS` reads the running core
+and a `SNAPSHOT` write is taken in the first access after that reset (the
+bench's `test=resets` case). The top was laid out again from its new
+netlist; the partition came out byte-equal to route-8's and route-9's.
 
-Run route-9 moves the scan check to the final netlists: the chains of
-both levels' `final.v` trace to the stitched order and pass the shift
-simulation. Its build s1, a clean `make signoff` of b70f84f on a second
-machine, gave SIGNOFF PASS at both levels, every own check of that commit
-passing, and databases and hand-off views byte-equal to route-8's. Its
-build s2, a clean `make signoff` of 59c52a3, which holds the new checks,
-gave SIGNOFF PASS at spray_core (26 checks) and hiiumaa (28 checks), every
-own check passing, the new scan checks included, and the same bytes again
-(`runs/route-9.rst`).
+Release 1.0.1 (route-8, `runs/release-1.0.1.rst`) predates the mend: its
+RTL fails the `test=resets` case. No release has been made of route-10, and
+`signoff run --release` has not been run on it.
 
 ## Targets and results
 
-Figures come from run route-8, build g1, a clean clone of 9829d53
-(`runs/route-8.rst`, `runs/excerpts/route8_*.txt`). The second build, g2,
-and run route-9's builds s1 and s2 on another machine gave the same
-databases, so the same figures; the scan row is route-9's build s2's.
+Figures come from run route-10, a clean `make signoff` of 5c479db
+(`runs/route-10.rst`, `runs/excerpts/route10_*.txt`).
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Main clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.25 ns | +41.4 ps (spray_core), +56.8 ps (hiiumaa), +36.4 ps (flat) | sign-off, `make flat-timing` |
-| Hold at SS and FF, 8 ps uncertainty | 0 ps | +5.2 ps (spray_core, FF), +2.4 ps (hiiumaa, FF, both modes); flat +13.0 ps (SS), +2.4 ps (FF) | sign-off, `make flat-timing` |
+| Main clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.25 ns | +41.4 ps (spray_core), +63.2 ps (hiiumaa), +39.3 ps (flat) | sign-off, `make flat-timing` |
+| Hold at SS and FF, 8 ps uncertainty | 0 ps | +5.2 ps (spray_core, FF), +5.8 ps (hiiumaa, FF, shift; +8.1 ps functional); flat +13.0 ps (SS), +4.8 ps (FF) | sign-off, `make flat-timing` |
 | Chunks per 1,000 cycles | at least 977 | 985 (sustained workload), 988 (one-chunk messages) | bench in sign-off |
 | Acknowledgments per 1,000 cycles | at least 977 | 984 (sustained workload), 987 (one-chunk messages). Both runs, which give the chunk figures too, send commands to one pair of banks at a time and hold each acknowledgment back while its bank is that of a selection in flight, the requirement's "on different banks". With random groups the two meet on one bank in about one cycle in eight and take turns there, and neither rate reaches 977 | bench in sign-off |
 | Command to first chunk | at most 10 cycles | 7 cycles | bench `test=conflicts` |
 | Acknowledgment to selection | within 6 cycles | 6 cycles | bench `test=conflicts` |
-| Outline | 1.6:1, 52% at RTL freeze | 242.784 x 151.74 um (1.6000); flat utilization 52.4% routed, 46.5% placed | sign-off goals, `make flat-utilization`, floorplan check |
-| SLVT share | at most 32% of cells | 8.2% (6,082 of 74,340) | `make slvt-share` |
-| Placed cells | about 48,000 | 56,665 placed, 74,340 routed (23,040 and 28,203 in the partition, 33,625 and 46,137 at the top); planned size corrected to about 57,000 in the plan | `make cell-classes` |
+| Outline | 1.6:1, 52% at RTL freeze | 242.784 x 151.74 um (1.6000); flat utilization 52.5% routed, 46.5% placed | sign-off goals, `make flat-utilization`, floorplan check |
+| SLVT share | at most 32% of cells | 9.8% (7,337 of 74,561) | `make slvt-share` |
+| Placed cells | about 48,000 | 56,614 placed, 74,561 routed (23,040 and 28,203 in the partition, 33,574 and 46,358 at the top); planned size corrected to about 57,000 in the plan | `make cell-classes` |
 | Static IR drop, bumps as sources | 0.5% partition, 2.0% top | 0.19% VDD, 0.23% VSS (spray_core); 1.34% VDD, 1.67% VSS, 0.02% VDDPLL (hiiumaa) | sign-off |
-| Clock slew at TT | 60 ps | register clock pins 50.2 ps (spray_core), 46.3 ps (hiiumaa); every tree pin 50.2 ps (both levels) | sign-off, `make clock-slew` |
-| Signal slew | 320 ps | 273.5 ps (spray_core), 289.3 ps (hiiumaa) at SS | sign-off |
-| Port skew | 5% of the period from the mean | 36.6 ps (spray_core), 11.2 ps (hiiumaa, core clock) at SS | sign-off |
-| Forwarded clocks | 62.5 ps from their port registers' mean | north -5.3 ps (SS), -17.4 ps (FF); east -37.9 ps (SS), -31.3 ps (FF) | `make forwarded-clock` |
+| Clock slew at TT | 60 ps | register clock pins 50.2 ps (spray_core), 44.6 ps (hiiumaa); every tree pin 50.2 ps (spray_core), 51.2 ps (hiiumaa) | sign-off, `make clock-slew` |
+| Signal slew | 320 ps | 273.5 ps (spray_core), 277.0 ps (hiiumaa) at SS | sign-off |
+| Port skew | 5% of the period from the mean | 36.6 ps (spray_core), 14.2 ps (hiiumaa, core clock) at SS | sign-off |
+| Forwarded clocks | 62.5 ps from their port registers' mean | north -19.2 ps (SS), -22.7 ps (FF); east -43.0 ps (SS), -38.2 ps (FF) | `make forwarded-clock` |
 | DRC, LVS, router markers | clean | clean, 0 (both levels) | sign-off |
-| Power, workload at TT | | 74.4 mW (hiiumaa, with the partition's 20.0 mW); memories at their Liberty power, an estimate from typical-only views | sign-off |
-| Idle power | at most 15% of full load | 14.3% (1.677 of 11.744 mW of standard cells) | `make idle-power` |
+| Power, workload at TT | | 74.5 mW (hiiumaa, with the partition's 20.0 mW); memories at their Liberty power, an estimate from typical-only views | sign-off |
+| Idle power | at most 15% of full load | 14.2% (1.674 of 11.776 mW of standard cells) | `make idle-power` |
 | Scan | eight chains through the partition | chains of 1,648 to 1,650 flops, each entering the partition first; traced from the ports of both final netlists (`final.v`, the hand-off netlists) in the stitched order, whose shift and capture simulation passes at both levels | `make check-scan-LEVEL`, floorplan check |
 | Mutants | | top 100% (control 95%), partition 90% (control 90%) | sign-off |
 
@@ -68,16 +59,26 @@ Closed:
 - Interface specification, plan, design review table, protocol models, and
   the three bounds that the bench relies on, now stated in the
   specification and checked by the bench.
-- Full-size RTL of both levels (frozen since route-2), PLL views, memory
-  models and cell wrappers.
+- Full-size RTL of both levels, PLL views, memory models and cell
+  wrappers. The partition's RTL is frozen since route-2; the top's changed
+  once since, in the register block's reset mend built in route-10.
+- The register port's first access after a register port reset alone:
+  the register block's synchronizers of the PLL lock, the core's reset and
+  readiness and the snapshot acknowledgment take the core reset as released
+  on `reg_clk`, so `STATUS` reads the running core and a `SNAPSHOT` write is
+  taken (bench `test=resets`, which fails on the RTL before the mend).
 - The self-checking testbench, gate-level simulation, coverage and mutants
   in sign-off; a formal proof that no context bank queue takes a write
   without room (`make formal`, with its negative run).
 - The four-state reset check, and the scan chain trace and shift simulation
   of both levels' final netlists.
-- Release 1.0.1: SIGNOFF PASS at both levels from two clean `make signoff`
-  runs of the same commit (route-8), and `signoff run --release` at both
-  levels on the release commit. The builds repeat byte for byte: databases
+- Route-10: SIGNOFF PASS at both levels from a clean `make signoff` of
+  5c479db, with every own check passing. Its partition is byte-equal to
+  route-8's at every stage and in its views.
+- Release 1.0.1, before the mend: SIGNOFF PASS at both levels from two
+  clean `make signoff` runs of the same commit (route-8), and `signoff run
+  --release` at both levels on the release commit. The builds repeat byte
+  for byte: databases
   of every stage, GDS, SPEF, netlists and all 18 hand-off views (only the
   ECO stage's own SPEF differs, in its date line). Every stage that writes
   the design runs on one thread (detailed routing on four) and in a fixed
@@ -86,8 +87,8 @@ Closed:
   path. The partition, and the top up to its routed database, also came
   out equal to route-7's build of a day before. Route-9's builds s1 and s2
   on a second machine gave the same bytes.
-- Every own check passes in route-8: flat timing (hold +13.0 ps at SS,
-  +2.4 ps at FF), clock slew, forwarded clocks, idle power, flat
+- Every own check passes in route-10: flat timing (setup +39.3 ps at SS, hold +13.0 ps at SS and +4.8 ps at
+  FF), clock slew, forwarded clocks, idle power, flat
   utilization, SLVT share, the PLL's surroundings, floorplan and scan
   checks, cell counts, four-state check, formal proofs, hand-off views and
   their read-back.
@@ -102,7 +103,9 @@ Closed:
   strongest driver cannot meet the slew limit, clock loads over 60 ps given
   a repeater, and only touched nets routed again. The ECO and final stages
   stop the build on a negative setup or hold slack
-  (`flow/scripts/slack_check.tcl`, `make check-slack-negative`).
+  (`flow/scripts/slack_check.tcl`, `make check-slack-negative`). The
+  tree holds no ECO script or metal-change patch made for one layout; the
+  ECO stages are part of every build, route-10's included.
 - The memory clock step of the tree stage gives each memory one leaf for
   both its clock pins, where a clean build had stopped with ODB-1200.
 - The forwarded clocks: `core_clk_east` leaves between the link-load and
@@ -117,26 +120,32 @@ Closed:
   (`doc/power.rst`).
 
 `.ci/run` in a fresh clone with an empty home passed 14 of 14 steps at
-813bcd4, which holds the final-netlist scan check and the stitched
-floorplan check with its negative run, in 19 minutes beside two builds;
+5c479db, the route-10 commit, in 19 minutes beside the route-10 build;
 later commits change only records and documents.
 
 Open:
 
-- The builds repeat on two machines of one kind (route-8, and route-9's
-  builds s1 and s2). No other kind of machine, and no other tool version, has been
-  tried.
-- Hold margins at the top are thin: the ECO stage aims at 5 ps, and the
-  top ends at +2.4 ps at FF in both modes. The
+- Route-10's top was built once: its repeat has not been compared. The
+  builds of route-8 and route-9 repeated byte for byte on two machines of
+  one kind, and route-10's partition repeated theirs. No other kind of
+  machine, and no other tool version, has been tried.
+- No release has been made of route-10: `signoff run --release` has not
+  been run on it, and release 1.0.1's views predate the register block's
+  reset mend.
+- Hold margins are thin: the ECO stage aims at 5 ps, and in route-10 the
+  top ends at +5.8 ps (FF, shift) and the partition at +5.2 ps; timed on
+  the hand-off views alone, with the partition on its Liberty views, the
+  top reads +3.3 ps there. Route-8's
+  top ended below that aim, at +2.4 ps at FF in both modes, and the
   loss is traced (route-8 record): the ECO's clock step gave one leaf net
   of the tracker's tree a repeater, which made its branch's clock 13.4 ps
   earlier after routing, while the repair in the same session still timed
   that net on its old wire and read +15.0 ps at the endpoint. The fix,
   routing and extracting the clock step's nets before the repair, has not
-  been built. The partition ends at +5.2 ps.
+  been built, so a new layout can end below the aim again.
 - Hold buffers are 14% of the partition's cells and 18% of the top's
-  (8,241 in route-8). Of the top's, 6,272 sit on chains that end at a scan
-  input: chains are stitched by place only, so a scan input takes a
+  (8,538 in route-10). In route-8, 6,272 of the top's 8,241 sat on
+  chains that end at a scan input: chains are stitched by place only, so a scan input takes a
   neighbour's output with no logic between, against 80.7 ps of core clock
   skew at FF, and the functional repair mends those paths too, since the
   flow's SDC leaves the scan enable free. Chain ordering by clock leaf or
