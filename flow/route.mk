@@ -194,8 +194,9 @@ route-all: gds-spray_core views-spray_core gds-hiiumaa
 # whether the final stage starts from it. The hold margin covers what the
 # flow's extraction and sign-off's differ by (1.5 ps on one scan input of a
 # clean partition build) and what the partition loses in flat timing (0.8 ps
-# in route-6), with room to spare. The stage stops the build if either mode
-# ends with negative slack.
+# in route-6), with room to spare. A pass that ends with negative slack in
+# either mode is followed by another on its own extraction, and a miss after
+# the third stops the build.
 ECO_SETUP_MARGIN := 5
 ECO_HOLD_MARGIN := 5
 

@@ -20,6 +20,19 @@ proc run_session { name body } {
   exec openroad -no_init -exit -threads 1 $script >@ stdout 2>@ stderr
 }
 
+# Passes
+# The first pass starts from the routed database. A pass repairs on its
+# input's extraction, so the wires that it adds are estimated, and the
+# router may also rewire neighbours. A pass that ends with negative slack in
+# either mode therefore hands its database to another pass, which repairs on
+# that database's own extraction. The third pass stops the build on a miss.
+if { ![info exists ::env(ECO_PASS)] } {
+  set ::env(ECO_PASS) 1
+  set ::env(ECO_INPUT) $::env(BUILD_DIR)/7_route.odb
+}
+set pass $::env(ECO_PASS)
+puts "ECO pass $pass from [file tail $::env(ECO_INPUT)]"
+
 # Margins
 # The parasitics are extracted, so the margins are small.
 if { ![info exists ::env(ECO_SETUP_MARGIN)] } {
@@ -32,7 +45,7 @@ puts "ECO margins: setup $::env(ECO_SETUP_MARGIN) ps, hold $::env(ECO_HOLD_MARGI
 
 # Parasitics of the routed database
 run_session extract_routed {
-  read_db $::env(BUILD_DIR)/7_route.odb
+  read_db $::env(ECO_INPUT)
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
   write_spef $::env(BUILD_DIR)/7_3_eco_routed.spef
 }
@@ -42,11 +55,11 @@ run_session extract_routed {
 # with the functional ones. Hold repair only adds and resizes cells, which
 # are listed for the wiring step.
 set shift_sdc [expr { [info exists ::env(SHIFT_SDC_FILE)] ? $::env(SHIFT_SDC_FILE) : "" }]
-set eco_odb $::env(BUILD_DIR)/7_route.odb
+set eco_odb $::env(ECO_INPUT)
 if { $shift_sdc != "" } {
   run_session shift {
     source $::env(PROJECT_DIR)/flow/scripts/libraries.tcl
-    read_db $::env(BUILD_DIR)/7_route.odb
+    read_db $::env(ECO_INPUT)
     source $::env(PROJECT_DIR)/flow/scripts/stage_report.tcl
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
     unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
@@ -431,8 +444,32 @@ if { $markers > 0 } {
   error "Detailed routing left $markers violations, listed in $reports/7_3_eco_drc.rpt"
 }
 
-# Negative slack stops the build
+# Negative slack
+# A missing or unread figure stops the build at once.
 source $::env(PROJECT_DIR)/flow/scripts/slack_check.tcl
+set misses {}
 foreach { stage sdc } $modes {
-  check_stage_slack $reports/${stage}_figures.txt
+  if { [catch { check_stage_slack $reports/${stage}_figures.txt } message] } {
+    if { ![regexp { gives } $message] || $pass == 3 } {
+      error $message
+    }
+    lappend misses $message
+  }
 }
+if { [llength $misses] == 0 } {
+  puts "ECO stage closed in pass $pass"
+  return
+}
+
+# Another pass
+# The pass's figures and database are kept under its number.
+puts "ECO pass $pass ends with [join $misses {, }], so another pass follows"
+foreach figures [glob $reports/7_3_eco*_figures.txt] {
+  if { ![regexp {_pass\d_figures} $figures] } {
+    file copy -force $figures [regsub {_figures.txt$} $figures "_pass${pass}_figures.txt"]
+  }
+}
+file rename -force $::env(BUILD_DIR)/7_3_eco.odb $::env(BUILD_DIR)/7_3_eco_pass$pass.odb
+set ::env(ECO_INPUT) $::env(BUILD_DIR)/7_3_eco_pass$pass.odb
+set ::env(ECO_PASS) [expr { $pass + 1 }]
+exec openroad -no_init -exit -threads 1 $::env(PROJECT_DIR)/flow/scripts/eco.tcl >@ stdout 2>@ stderr
