@@ -203,10 +203,10 @@ ci:
 # Both levels to GDS and the partition's routed views, then the sign-off
 # command at the partition and at the top, which needs the partition's run,
 # our own target checks, the scan shift simulation and floorplan check of
-# both levels, the four-state check, the formal proofs, the cell counts by
-# class, and the hand-off views with their read-back check. Every step runs,
-# and the target fails if any did. SIGNOFF_FLAGS passes --release or
-# --record to the sign-off runs.
+# both levels, the four-state check, the formal proofs, the register port
+# bench, the cell counts by class, and the hand-off views with their
+# read-back check. Every step runs, and the target fails if any did.
+# SIGNOFF_FLAGS passes --release or --record to the sign-off runs.
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
@@ -217,7 +217,7 @@ signoff:
 	signoff run signoff/hiiumaa.toml $(SIGNOFF_FLAGS) -j 6 --out $(BUILD)/signoff/hiiumaa || status=1; \
 	$(MAKE) check-targets || status=1; \
 	$(MAKE) -k check-scan-spray_core check-scan-hiiumaa check-floorplan-spray_core check-floorplan-hiiumaa \
-	  fourstate formal cell-classes || status=1; \
+	  fourstate formal reg-port-bench cell-classes || status=1; \
 	$(MAKE) handoff && $(MAKE) check-views || status=1; \
 	exit $$status
 
@@ -233,6 +233,17 @@ fourstate:
 
 fourstate-negative:
 	bash tests/fourstate/run.sh --seed 5 --expect-fail-without-epoch
+
+# Register port bench
+# The bench of the register port's acknowledgment timing runs in sign-off's
+# coverage and mutant checks. The negative run gives the register block a
+# core-restart edge that is a level, and must fail.
+.PHONY: reg-port-bench reg-port-bench-negative
+reg-port-bench:
+	bash tests/bench/run.sh
+
+reg-port-bench-negative:
+	bash tests/bench/run.sh --expect-fail-on-restart-level
 
 # Formal proofs of the context store's queues
 -include tests/formal/formal.mk

@@ -6,6 +6,12 @@ synth = "build/hiiumaa/1_synth.v"
 odb = "build/hiiumaa/final.odb"
 gds = "build/hiiumaa/final.gds"
 
+# Register port bench
+[[extra_bench]]
+top = "reg_port_tb"
+files = ["tests/bench/reg_port_tb.sv"]
+plusargs = ["+seed=1", "+seed=2 +pll_div=3"]
+
 # Modes
 [[mode]]
 name = "func"

@@ -40,6 +40,8 @@ step mutants_hiiumaa signoff run signoff/hiiumaa.toml --only mutants -j 12 --out
 step pll_views openroad -no_init -exit tests/views/check_pll_views.tcl
 step fourstate bash tests/fourstate/run.sh --seed 5
 step formal make formal
+step reg_port_bench make reg-port-bench
+step reg_port_bench_negative make reg-port-bench-negative
 step flow_spray_core make ci-flow
 signoff_step early_spray_core signoff/spray_core.toml --early build/spray_core/5_place.odb
 step abstract_spray_core make abstract-spray_core

@@ -458,18 +458,17 @@ foreach { stage sdc } $modes {
 }
 if { [llength $misses] == 0 } {
   puts "ECO stage closed in pass $pass"
-  return
-}
-
-# Another pass
-# The pass's figures and database are kept under its number.
-puts "ECO pass $pass ends with [join $misses {, }], so another pass follows"
-foreach figures [glob $reports/7_3_eco*_figures.txt] {
-  if { ![regexp {_pass\d_figures} $figures] } {
-    file copy -force $figures [regsub {_figures.txt$} $figures "_pass${pass}_figures.txt"]
+} else {
+  # Another pass
+  # The pass's figures and database are kept under its number.
+  puts "ECO pass $pass ends with [join $misses {, }], so another pass follows"
+  foreach figures [glob $reports/7_3_eco*_figures.txt] {
+    if { ![regexp {_pass\d_figures} $figures] } {
+      file copy -force $figures [regsub {_figures.txt$} $figures "_pass${pass}_figures.txt"]
+    }
   }
+  file rename -force $::env(BUILD_DIR)/7_3_eco.odb $::env(BUILD_DIR)/7_3_eco_pass$pass.odb
+  set ::env(ECO_INPUT) $::env(BUILD_DIR)/7_3_eco_pass$pass.odb
+  set ::env(ECO_PASS) [expr { $pass + 1 }]
+  exec openroad -no_init -exit -threads 1 $::env(PROJECT_DIR)/flow/scripts/eco.tcl >@ stdout 2>@ stderr
 }
-file rename -force $::env(BUILD_DIR)/7_3_eco.odb $::env(BUILD_DIR)/7_3_eco_pass$pass.odb
-set ::env(ECO_INPUT) $::env(BUILD_DIR)/7_3_eco_pass$pass.odb
-set ::env(ECO_PASS) [expr { $pass + 1 }]
-exec openroad -no_init -exit -threads 1 $::env(PROJECT_DIR)/flow/scripts/eco.tcl >@ stdout 2>@ stderr
