@@ -9,7 +9,7 @@ gds = "build/hiiumaa/final.gds"
 # Register port bench
 [[extra_bench]]
 top = "reg_port_tb"
-files = ["tests/bench/reg_port_tb.sv"]
+files = ["model/hiiumaa_model.sv", "tests/bench/reg_port_tb.sv"]
 plusargs = ["+seed=1", "+seed=2 +pll_div=3"]
 
 # Modes

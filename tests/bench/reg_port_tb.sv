@@ -4,25 +4,9 @@
 
 module reg_port_tb;
 
-  // register map
-  localparam logic [7:0] PLL_CONTROL = 8'h00;
-  localparam logic [7:0] PLL_DIV = 8'h01;
-  localparam logic [7:0] STATUS = 8'h02;
-  localparam logic [7:0] BIAS = 8'h04;
-  localparam logic [7:0] AGE_INTERVAL = 8'h05;
-  localparam logic [7:0] ECN_WEIGHT = 8'h06;
-  localparam logic [7:0] HASH_SEED = 8'h07;
-  localparam logic [7:0] SNAPSHOT = 8'h08;
-  localparam logic [7:0] COUNTERS = 8'h10;
-  localparam logic [7:0] LL_WORDS = 8'h13;
+  import hiiumaa_model_pkg::*;
 
-  localparam int STATUS_LOCKED = 0;
-  localparam int STATUS_CORE_RESET = 1;
-  localparam int STATUS_SNAPSHOT_OLD = 2;
-  localparam int STATUS_SNAPSHOT_BUSY = 3;
-  localparam int STATUS_CORE_READY = 4;
-
-  localparam int PLL_DIV_RESET = 8;
+  localparam logic [7:0] ADDRESS_LL_WORDS = ADDRESS_COUNTERS + 8'(COUNTER_LL_WORDS);
   localparam int SNAPSHOT_CYCLES = 16;
   localparam int SNAPSHOT_LATE = 14;
   localparam int RESEND_LATE = 2;
@@ -102,14 +86,14 @@ module reg_port_tb;
 
   function automatic string register_name(logic [7:0] address);
     case (address)
-      PLL_CONTROL: return "PLL_CONTROL";
-      PLL_DIV: return "PLL_DIV";
-      STATUS: return "STATUS";
-      BIAS: return "BIAS";
-      AGE_INTERVAL: return "AGE_INTERVAL";
-      ECN_WEIGHT: return "ECN_WEIGHT";
-      HASH_SEED: return "HASH_SEED";
-      SNAPSHOT: return "SNAPSHOT";
+      ADDRESS_PLL_CONTROL: return "PLL_CONTROL";
+      ADDRESS_PLL_DIV: return "PLL_DIV";
+      ADDRESS_STATUS: return "STATUS";
+      ADDRESS_BIAS: return "BIAS";
+      ADDRESS_AGE_INTERVAL: return "AGE_INTERVAL";
+      ADDRESS_ECN_WEIGHT: return "ECN_WEIGHT";
+      ADDRESS_HASH_SEED: return "HASH_SEED";
+      ADDRESS_SNAPSHOT: return "SNAPSHOT";
       default: return $sformatf("address %h", address);
     endcase
   endfunction
@@ -130,7 +114,7 @@ module reg_port_tb;
 
   // expected register contents
   logic [31:0] configuration [logic [7:0]];
-  logic [7:0] config_addresses [4] = '{BIAS, AGE_INTERVAL, ECN_WEIGHT, HASH_SEED};
+  logic [7:0] config_addresses [4] = '{ADDRESS_BIAS, ADDRESS_AGE_INTERVAL, ADDRESS_ECN_WEIGHT, ADDRESS_HASH_SEED};
   logic [7:0] unmapped_addresses [6] = '{8'h03, 8'h09, 8'h0f, 8'h18, 8'h84, 8'hff};
   int expected_pll_div = PLL_DIV_RESET;
   bit expected_snapshot_old = 1'b1;
@@ -138,17 +122,17 @@ module reg_port_tb;
   int snapshot_load_words = 0;
 
   function automatic void configuration_reset();
-    configuration[BIAS] = 32'd16;
-    configuration[AGE_INTERVAL] = 32'd64;
-    configuration[ECN_WEIGHT] = 32'd16;
-    configuration[HASH_SEED] = 32'd0;
+    configuration[ADDRESS_BIAS] = BIAS_RESET;
+    configuration[ADDRESS_AGE_INTERVAL] = AGE_INTERVAL_RESET;
+    configuration[ADDRESS_ECN_WEIGHT] = ECN_WEIGHT_RESET;
+    configuration[ADDRESS_HASH_SEED] = HASH_SEED_RESET;
   endfunction
 
   function automatic logic [31:0] stored_value(logic [7:0] address, logic [31:0] data);
     case (address)
-      BIAS: return {24'd0, data[7:0]};
-      AGE_INTERVAL: return data[15:0] < 16'd8 ? 32'd8 : {16'd0, data[15:0]};
-      ECN_WEIGHT: return {25'd0, data[6:0]};
+      ADDRESS_BIAS: return {24'd0, data[7:0]};
+      ADDRESS_AGE_INTERVAL: return data[15:0] < AGE_INTERVAL_MIN ? AGE_INTERVAL_MIN : {16'd0, data[15:0]};
+      ADDRESS_ECN_WEIGHT: return {25'd0, data[6:0]};
       default: return {22'd0, data[9:0]};
     endcase
   endfunction
@@ -234,14 +218,14 @@ module reg_port_tb;
   task automatic config_write(input logic [7:0] address, input int late = 0);
     logic [31:0] data;
     data = random_word();
-    if (address == AGE_INTERVAL && random_below(4) == 0)
+    if (address == ADDRESS_AGE_INTERVAL && random_below(4) == 0)
       data[15:0] = 16'(random_below(8));
     register_write(address, data, late);
     configuration[address] = stored_value(address, data);
   endtask
 
   task automatic status_read(output logic [31:0] status);
-    register_read(STATUS, status);
+    register_read(ADDRESS_STATUS, status);
     if (status[31:5] !== '0)
       fail($sformatf("STATUS read %h, reserved bits set", status));
   endtask
@@ -266,15 +250,15 @@ module reg_port_tb;
 
   task automatic check_counters();
     for (int i = 0; i < 8; i++)
-      register_expect(COUNTERS + 8'(i), COUNTERS + 8'(i) == LL_WORDS ? 32'(snapshot_load_words) : 32'd0);
+      register_expect(ADDRESS_COUNTERS + 8'(i), ADDRESS_COUNTERS + 8'(i) == ADDRESS_LL_WORDS ? 32'(snapshot_load_words) : 32'd0);
   endtask
 
   task automatic check_mapped_registers();
-    register_expect(PLL_CONTROL, 32'd0);
-    register_expect(PLL_DIV, 32'(expected_pll_div));
+    register_expect(ADDRESS_PLL_CONTROL, 32'd0);
+    register_expect(ADDRESS_PLL_DIV, 32'(expected_pll_div));
     check_status();
     check_configuration();
-    register_expect(SNAPSHOT, 32'd0);
+    register_expect(ADDRESS_SNAPSHOT, 32'd0);
     check_counters();
     foreach (unmapped_addresses[i])
       register_expect(unmapped_addresses[i], 32'd0);
@@ -285,17 +269,17 @@ module reg_port_tb;
   task automatic check_ignored_writes();
     register_write(8'h80, 32'h1);
     register_write(8'h81, 32'h3);
-    register_write(STATUS, 32'hffff_ffff);
+    register_write(ADDRESS_STATUS, 32'hffff_ffff);
     register_write(8'h84, random_word());
     register_write(8'h47, random_word());
     register_write(8'h88, 32'h1);
-    register_write(LL_WORDS, random_word());
+    register_write(ADDRESS_LL_WORDS, random_word());
     register_write(8'h0c, random_word());
     check_status();
-    register_expect(PLL_CONTROL, 32'd0);
-    register_expect(PLL_DIV, 32'(expected_pll_div));
+    register_expect(ADDRESS_PLL_CONTROL, 32'd0);
+    register_expect(ADDRESS_PLL_DIV, 32'(expected_pll_div));
     check_configuration();
-    register_expect(LL_WORDS, 32'(snapshot_load_words));
+    register_expect(ADDRESS_LL_WORDS, 32'(snapshot_load_words));
   endtask
 
   // configuration write timing
@@ -316,10 +300,10 @@ module reg_port_tb;
     repeat (3)
       foreach (config_addresses[j])
         config_write(config_addresses[j]);
-    config_write(BIAS);
-    config_write(BIAS);
-    config_write(HASH_SEED);
-    config_write(HASH_SEED);
+    config_write(ADDRESS_BIAS);
+    config_write(ADDRESS_BIAS);
+    config_write(ADDRESS_HASH_SEED);
+    config_write(ADDRESS_HASH_SEED);
     check_configuration();
 
     // reads between writes
@@ -371,7 +355,7 @@ module reg_port_tb;
   task automatic check_snapshots();
     send_link_loads(3 + random_below(6));
     idle(4);
-    register_write(SNAPSHOT, random_word());
+    register_write(ADDRESS_SNAPSHOT, random_word());
     wait_snapshot();
     check_status();
     check_counters();
@@ -379,19 +363,19 @@ module reg_port_tb;
     // The second write finds the first copy under way.
     send_link_loads(1 + random_below(6));
     idle(4);
-    register_write(SNAPSHOT, random_word());
-    register_write(SNAPSHOT, random_word(), SNAPSHOT_LATE);
+    register_write(ADDRESS_SNAPSHOT, random_word());
+    register_write(ADDRESS_SNAPSHOT, random_word(), SNAPSHOT_LATE);
     wait_snapshot();
     check_counters();
   endtask
 
   // bring-up
   task automatic program_pll(int multiplier);
-    register_write(PLL_CONTROL, 32'h1);
-    register_expect(PLL_CONTROL, 32'h1);
-    register_write(PLL_DIV, 32'(multiplier));
-    register_expect(PLL_DIV, 32'(multiplier));
-    register_write(PLL_CONTROL, 32'h0);
+    register_write(ADDRESS_PLL_CONTROL, 32'h1);
+    register_expect(ADDRESS_PLL_CONTROL, 32'h1);
+    register_write(ADDRESS_PLL_DIV, 32'(multiplier));
+    register_expect(ADDRESS_PLL_DIV, 32'(multiplier));
+    register_write(ADDRESS_PLL_CONTROL, 32'h0);
     expected_pll_div = multiplier;
   endtask
 
@@ -445,7 +429,7 @@ module reg_port_tb;
     expected_snapshot_old = 1'b1;
     load_words = 0;
     @(negedge reg_clk);
-    config_write(HASH_SEED, RESEND_LATE);
+    config_write(ADDRESS_HASH_SEED, RESEND_LATE);
     wait_ready();
   endtask
 
@@ -461,7 +445,7 @@ module reg_port_tb;
     expected_snapshot_old = 1'b1;
     snapshot_load_words = 0;
     @(negedge reg_clk);
-    config_write(ECN_WEIGHT, 2 + RESEND_LATE);
+    config_write(ADDRESS_ECN_WEIGHT, 2 + RESEND_LATE);
     check_configuration();
     check_status();
     check_counters();
