@@ -880,7 +880,8 @@ Known limits
   references, so they hold only for that netlist.
 - The final stage of both levels starts from the routed ECO stage, which
   repairs setup and hold to margins of 5 ps and routes only the nets that it
-  touched. In route-8 the top's hold ended below that margin (+2.4 ps): the
+  touched. A pass that ends with negative slack is followed by another on
+  its own extraction, up to three. In route-8 the top's hold ended below that margin (+2.4 ps): the
   ECO's clock step made one branch of the tracker's tree 13.4 ps earlier
   after routing, which the repair in the same session did not see. Route-10
   ends at +5.8 ps with the same flow, so another layout can end below the
@@ -889,7 +890,10 @@ Known limits
   link-load group's gate, leave the partition's raw reset synchronizer or
   acknowledgment port unreset, and change the context queue's full flag at
   the top (route-10 sign-off scores of 100% and 95% at the top, 90% and 90%
-  in the partition). None of them can be seen at the top's ports.
+  in the partition). None of them can be seen at the top's ports. A
+  register block that resends the configuration every three cycles shows
+  only in late ``reg_ack`` edges, which the register port bench
+  (``tests/bench/reg_port_tb.sv``) catches.
 - The block holds 74,561 standard cells in route-10 against the plan's first
   estimate of 48,000 placed cells (now about 57,000): 28,203 in the
   partition and 46,358 at the top, where 8,538 are hold buffers and 5,266

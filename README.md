@@ -21,6 +21,12 @@ and a `SNAPSHOT` write is taken in the first access after that reset (the
 bench's `test=resets` case). The top was laid out again from its new
 netlist; the partition came out byte-equal to route-8's and route-9's.
 
+Since route-10 the routed ECO stage repairs in up to three passes, and a
+second bench times the register port (f37e97e, fb0fd67, cfdca5c). Run
+route-11, a clean build of that flow, repeats route-10 byte for byte
+through the top's routed database, and its sign-off run had not ended when
+this was written (`runs/route-11.rst`).
+
 Release 1.0.1 (route-8, `runs/release-1.0.1.rst`) predates the mend: its
 RTL fails the `test=resets` case. No release has been made of route-10, and
 `signoff run --release` has not been run on it.
@@ -67,6 +73,15 @@ Closed:
   readiness and the snapshot acknowledgment take the core reset as released
   on `reg_clk`, so `STATUS` reads the running core and a `SNAPSHOT` write is
   taken (bench `test=resets`, which fails on the RTL before the mend).
+- The register port's acknowledgment timing: a second bench of the top
+  (`tests/bench/reg_port_tb.sv`, `make reg-port-bench`), which sign-off's
+  coverage and mutant checks also run, holds every access to its specified
+  `reg_ack` edge, configuration writes after idle gaps of every phase and
+  back to back included. A register block whose `core_running_last` reset
+  is inverted resends the configuration every three cycles while the core
+  runs, which shows at the ports only as late acknowledgments; every run
+  of the main bench passes on it, and both runs of this bench fail
+  (`make reg-port-bench-negative`, in CI).
 - The self-checking testbench, gate-level simulation, coverage and mutants
   in sign-off; a formal proof that no context bank queue takes a write
   without room (`make formal`, with its negative run).
@@ -101,9 +116,12 @@ Closed:
   `eco_clock.tcl`) at both levels: repair of setup and hold, both modes,
   at 5 ps margins on extracted parasitics, nets split where their
   strongest driver cannot meet the slew limit, clock loads over 60 ps given
-  a repeater, and only touched nets routed again. The ECO and final stages
-  stop the build on a negative setup or hold slack
-  (`flow/scripts/slack_check.tcl`, `make check-slack-negative`). The
+  a repeater, and only touched nets routed again. A pass of the ECO stage
+  that ends with negative setup or hold slack in either mode hands its
+  database to another pass, which repairs on that database's own
+  extraction; a miss after the third pass stops the build, as one does in
+  the final stage (`flow/scripts/slack_check.tcl`,
+  `make check-slack-negative`). The
   tree holds no ECO script or metal-change patch made for one layout; the
   ECO stages are part of every build, route-10's included.
 - The memory clock step of the tree stage gives each memory one leaf for
@@ -119,9 +137,9 @@ Closed:
   integration notes (`doc/integration.rst`) and the power report
   (`doc/power.rst`).
 
-`.ci/run` in a fresh clone with an empty home passed 14 of 14 steps at
-5c479db, the route-10 commit, in 19 minutes beside the route-10 build;
-later commits change only records and documents.
+`.ci/run` in a fresh clone, started with an empty environment and home,
+passed 16 of 16 steps at cfdca5c in 30 minutes, beside the route-11
+build; later commits change only records and documents.
 
 Open:
 
@@ -129,6 +147,17 @@ Open:
   builds of route-8 and route-9 repeated byte for byte on two machines of
   one kind, and route-10's partition repeated theirs. No other kind of
   machine, and no other tool version, has been tried.
+- A clean checkout of c6a9d04 stopped at the top's routed ECO stage on
+  two other machines, with functional hold at -0.5 ps after the stage's
+  single pass. On this machine the same flow repeats route-10 byte for
+  byte and its ECO stage ends at +8.1 ps in its first pass, so the added
+  passes have not yet met a real miss: they were run on made-up figure
+  files and once on the partition's closed database (route-11 record).
+  Why the other machines' layout differs was not traced.
+- The register port bench is an extra bench, which sign-off runs in its
+  coverage and mutant checks but not at a release. The main bench holds
+  its limit of twelve runs and passes on the register block that resends
+  the configuration every three cycles.
 - No release has been made of route-10: `signoff run --release` has not
   been run on it, and release 1.0.1's views predate the register block's
   reset mend.
@@ -168,6 +197,18 @@ Open:
   - The context queue's full flag held low (top): a full posted-write
     queue always wins its bank, so only the timing of `ctx_ready` changes;
     the formal proof covers the queue.
+- Three changes to the register block, made by hand and not drawn by
+  sign-off, pass both benches. A reset value of 3 or of 0 for the
+  configuration's hold counter moves the first configuration transfer after
+  a register port reset one cycle later or two cycles earlier, and the
+  acknowledgment of a write that meets that transfer stays within the
+  specified two cycles of delay. With
+  the `SNAPSHOT` stall term removed, a second `SNAPSHOT` write is
+  acknowledged while the first copy is under way; the specification bounds
+  that delay from above only, and no run of either bench reads other
+  counter values on it. A fourth, the
+  resend flag reset to 0, fails the main bench's `test=resets` and
+  `test=config` cases.
 - The cell count is above the plan's first estimate of 48,000, mostly in
   the top's message state and free list, which are held in flops. The plan
   now gives about 57,000.
@@ -195,6 +236,7 @@ models.
 | `make check-scan-LEVEL` | chain trace and scan shift simulation of a level's final netlist, and the same on a copy with one chain cut, which must fail |
 | `make check-floorplan-LEVEL` | floorplan and scan targets of a placed and stitched level, chains included; `check-floorplan-negative-LEVEL` cuts a chain and must fail |
 | `make fourstate`, `make formal` | four-state reset simulation of the RTL in Icarus; proofs of the context store's queues in sby |
+| `make reg-port-bench` | the register port bench in Verilator, with the runs that sign-off takes; `reg-port-bench-negative` runs it on a register block whose core-restart edge is a level, and must fail |
 | `make model` | the protocol models in rumur (outside CI) |
 
 The test command is `make ci`, which `.ci/run` calls. `build/` may be a link
