@@ -134,11 +134,34 @@ the ECO stage, which ran beside a CI run and the bench probes.
 Results
 -------
 
-The ECO stages' figures equal route-10's: the partition at setup
-+40.7 ps and hold +5.2 ps in both modes, the top at setup +63.2 ps, hold
-+8.1 ps functional and +5.8 ps in shift. The sign-off run of this build
-had not ended when this record was written, so route-11 is not yet signed
-off; the route-10 record holds the sign-off figures of the same layout.
+Both sign-off runs pass: SIGNOFF PASS at spray_core (26 checks) and at
+hiiumaa (28 checks), with the same check lines and item counts as
+route-10 (``runs/excerpts/route11_*_signoff.txt``), and the figures that
+``--record`` wrote to ``runs/signoff.csv`` are equal to route-10's. The
+layout being the same bytes, every figure of the route-10 record stands
+for route-11:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - spray_core
+     - hiiumaa
+   * - Setup at SS
+     - +41.4 ps
+     - +63.2 ps
+   * - Hold, worst corner and mode
+     - +5.2 ps (FF, both modes)
+     - +5.8 ps (FF, shift), +8.1 ps (FF, functional)
+   * - ECO stage: passes, cells added
+     - 1, none
+     - 1, 2 clock repeaters
+   * - Cells, routed
+     - 28,203
+     - 46,358
+
+The own checks that ``make signoff`` runs after the sign-off command were
+still running when this part of the record was written.
 
 What failed or went unchecked
 -----------------------------

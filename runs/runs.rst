@@ -243,3 +243,21 @@ its own record beside this file.
      - 0
      - 0
      - 7,528
+   * - route-11
+     - spray_core
+     - final, extracted
+     - +41
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 3,902
+   * - route-11
+     - hiiumaa
+     - final, extracted
+     - +63
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 7,528

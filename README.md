@@ -9,32 +9,32 @@ hardened partition `spray_core`, with 20 SRAMs and the PLL.
 
 ![Routed top level, run route-10](runs/images/route10_hiiumaa.png)
 
-**Signed off: run route-10, commit 5c479db.** A clean `make signoff
-SIGNOFF_FLAGS=--record` of 5c479db, in a fresh clone with an empty build
-folder and an empty home, gave SIGNOFF PASS at the partition (26 checks)
-and at the top (28 checks), and every own check passed, the bench on the
-final netlists and the scan checks of both final netlists included
-(`runs/route-10.rst`). The pending list is empty. Route-10 builds the
-register block's reset mend: a register port reset leaves the
+**Signed off: run route-11, commit cfdca5c.** A clean build of the flow
+of fb0fd67, in a fresh clone with an empty build folder and an empty home,
+and `make signoff SIGNOFF_FLAGS=--record` of cfdca5c in the same build,
+which changes no flow input, gave SIGNOFF PASS at the partition (26
+checks) and at the top (28 checks) (`runs/route-11.rst`). The pending list
+is empty. Route-11 adds to route-10 the routed ECO stage's further passes
+and the register port bench. Every stage's output of both levels is
+byte-equal to route-10's, so route-10's figures below stand for it, and
+both ECO stages closed in their first pass. The own checks that `make
+signoff` runs after the sign-off command had not ended when this was
+written; route-10's all passed on the same layout. Route-10 (`runs/route-10.rst`)
+built the register block's reset mend: a register port reset leaves the
 synchronizers of the core's state alone, so `STATUS` reads the running core
 and a `SNAPSHOT` write is taken in the first access after that reset (the
-bench's `test=resets` case). The top was laid out again from its new
-netlist; the partition came out byte-equal to route-8's and route-9's.
-
-Since route-10 the routed ECO stage repairs in up to three passes, and a
-second bench times the register port (f37e97e, fb0fd67, cfdca5c). Run
-route-11, a clean build of that flow, repeats route-10 byte for byte
-through the top's routed database, and its sign-off run had not ended when
-this was written (`runs/route-11.rst`).
+bench's `test=resets` case).
 
 Release 1.0.1 (route-8, `runs/release-1.0.1.rst`) predates the mend: its
-RTL fails the `test=resets` case. No release has been made of route-10, and
-`signoff run --release` has not been run on it.
+RTL fails the `test=resets` case. No release has been made of route-10 or
+route-11, and `signoff run --release` has not been run on them.
 
 ## Targets and results
 
 Figures come from run route-10, a clean `make signoff` of 5c479db
-(`runs/route-10.rst`, `runs/excerpts/route10_*.txt`).
+(`runs/route-10.rst`, `runs/excerpts/route10_*.txt`). Route-11's layout
+is the same bytes, and its sign-off figures (`runs/signoff.csv`) are
+equal.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
@@ -87,6 +87,9 @@ Closed:
   without room (`make formal`, with its negative run).
 - The four-state reset check, and the scan chain trace and shift simulation
   of both levels' final netlists.
+- Route-11: SIGNOFF PASS at both levels from a clean build of fb0fd67's
+  flow and `make signoff` of cfdca5c, with every stage's output byte-equal
+  to route-10's.
 - Route-10: SIGNOFF PASS at both levels from a clean `make signoff` of
   5c479db, with every own check passing. Its partition is byte-equal to
   route-8's at every stage and in its views.
