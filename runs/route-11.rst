@@ -160,8 +160,17 @@ for route-11:
      - 28,203
      - 46,358
 
-The own checks that ``make signoff`` runs after the sign-off command were
-still running when this part of the record was written.
+Of the own checks that ``make signoff`` runs after the sign-off command,
+these had passed when this record was written, with route-10's figures:
+the target checks (SLVT share 9.8%, flat utilization 52.5%, idle power
+14.2%, clock slew in 12 sessions, flat timing with setup +39.3 ps at SS and
+hold +13.0 ps at SS and +4.8 ps at FF, both forwarded clocks, and the
+PLL's surroundings), the scan checks of both final netlists with their
+cut copies failing on chain 3 as required, both floorplan checks, the
+four-state check, the formal proofs with their negative run, and the
+register port bench (2 of 2 runs). The cell counts, the hand-off views
+and their read-back check were still running, so they are not part of
+route-11's record.
 
 What failed or went unchecked
 -----------------------------

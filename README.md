@@ -17,9 +17,11 @@ checks) and at the top (28 checks) (`runs/route-11.rst`). The pending list
 is empty. Route-11 adds to route-10 the routed ECO stage's further passes
 and the register port bench. Every stage's output of both levels is
 byte-equal to route-10's, so route-10's figures below stand for it, and
-both ECO stages closed in their first pass. The own checks that `make
-signoff` runs after the sign-off command had not ended when this was
-written; route-10's all passed on the same layout. Route-10 (`runs/route-10.rst`)
+both ECO stages closed in their first pass. Its own checks passed
+as far as they had run when this was written: targets, scan, floorplan,
+four-state, formal and the register port bench; the cell counts and the
+hand-off views with their read-back had not ended (route-10's passed on
+the same layout). Route-10 (`runs/route-10.rst`)
 built the register block's reset mend: a register port reset leaves the
 synchronizers of the core's state alone, so `STATUS` reads the running core
 and a `SNAPSHOT` write is taken in the first access after that reset (the
